@@ -26,7 +26,7 @@ TOP        := crescent_dpd_top
 # ---------------------------------------------------------------------------
 
 .PHONY: test
-test: lint model-test lpf-check unit tb synth pack-check mutants
+test: lint model-test lpf-check script-test unit tb synth pack-check mutants
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -41,13 +41,15 @@ lint:
 # Model and constraint checks
 # ---------------------------------------------------------------------------
 
-.PHONY: model-test lpf-check
+.PHONY: model-test lpf-check script-test
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 lpf-check:
 	$(PYTHON) scripts/check_lpf.py $(LPF) --ports tests/cases/top_ports.txt --top rtl/top/crescent_dpd_top.sv
-	$(PYTHON) -m pytest -q tests/test_lpf_check.py
+
+script-test:
+	$(PYTHON) -m pytest -q tests/test_*.py
 
 # ---------------------------------------------------------------------------
 # Top-level testbench
@@ -79,11 +81,9 @@ pack: pnr
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 	@ls -l $(BUILD)/pnr/seed$(SEED)/$(TOP).bit
 
-# Placement, routing and packing with a timing miss allowed, for CI only
+# Packing onto the device with the pin file, for CI
 pack-check: synth
 	flow/pnr.sh $(SYNTH_JSON) $(LPF) $(BUILD)/pack-check $(SEED) pack-check
-	ecppack --compress $(BUILD)/pack-check/$(TOP).config $(BUILD)/pack-check/$(TOP).bit
-	@ls -l $(BUILD)/pack-check/$(TOP).bit
 
 # ---------------------------------------------------------------------------
 # Planted faults

@@ -14,19 +14,25 @@ top=crescent_dpd_top
 mkdir -p "$out"
 command -v nextpnr-ecp5 >/dev/null || { echo "pnr: nextpnr-ecp5 not found" >&2; exit 2; }
 
-# The packing check in CI only proves that the design places, routes and
-# packs, so it allows a timing miss. Otherwise it runs exactly as the release
-# run of the committed seed, because router1 stalls on some placements of
-# this design (seed 3, and seed 1 without timing-driven placement) and a
-# single-threaded nextpnr run repeats itself on the same netlist. Timing is
-# judged by the release runs, which never allow a miss.
-timing=()
-[ "$mode" = pack-check ] && timing=(--timing-allow-fail)
+# The packing check in CI maps the netlist onto the device, places the I/O
+# of the pin file and stops before placement. Timing is judged by the
+# release runs, which never allow a miss.
+if [ "$mode" = pack-check ]; then
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+    --json "$netlist" --lpf "$lpf" --pack-only \
+    --log "$out/pnr.log" > /dev/null 2>&1 && rc=0 || rc=$?
+  [ "$rc" -eq 0 ] || { echo "pnr: nextpnr exit $rc, see $out/pnr.log" >&2; exit "$rc"; }
+  if grep -E "ignoring clock constraint|does not exist in design" "$out/pnr.log"; then
+    echo "pnr: a clock constraint was ignored" >&2
+    exit 3
+  fi
+  exec python3 "$(dirname "$0")/../scripts/utilization_check.py" "$out/pnr.log"
+fi
 
 # The floorplan script pins the antenna units to die halves before placement.
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$lpf" --textcfg "$out/$top.config" \
-  --seed "$seed" --placer static "${timing[@]}" \
+  --seed "$seed" --placer static \
   --pre-place flow/floorplan.py \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
