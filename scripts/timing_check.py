@@ -4,8 +4,6 @@
 # ===========================================================================
 """Judge one full-device nextpnr-ecp5 run from its log and JSON report.
 
-usage: timing_check.py LOG REPORT.json [--no-paths CLOCK]... [--alias REPORTED=CLOCK]...
-
 Exit status 0 only when every check passes, 1 on a timing or evidence
 failure, 2 when an input cannot be read.
 """
