@@ -153,53 +153,51 @@ module correction_file #(
       end
 
   // ------------------------------------------------------------------------
-  // Active-bank reads
+  // Read mirror
   // ------------------------------------------------------------------------
-  // Every antenna registers its own copy of the port address and active
-  // bank, because one register cannot fan out into all eight banks within
-  // the period. keep
-  // stops synthesis from merging the copies. The offset is selected in
-  // every antenna and the antenna last. Offsets 0 to 7 are the terms, 8 to
-  // 15 the envelope gains and neighbours and 16 to 23 the weights.
-  logic [8:0]       port_next;
-  logic [7:0][31:0] per_antenna;
-  logic [2:0]       port_antenna, read_antenna;
+  // Host reads and the copy are served from one block RAM that is written
+  // with every bank register, instead of a multiplexer over registers that
+  // sit beside their antennas all over the die. An offset that holds no
+  // register is never written, so it reads zero. A read and a write never
+  // meet on one word, because reads take the active bank and writes the
+  // shadow bank.
+  function automatic logic [20:0] field_mask(input logic [5:0] field);
+    field_mask = '0;
+    if (field < 6'(control_pkg::OFFSET_TERM + 8))
+      field_mask = 21'h7f;
+    else if (field == 6'(control_pkg::OFFSET_ENV_X) || field == 6'(control_pkg::OFFSET_ENV_C))
+      field_mask = 21'h1fffff;
+    else if (field >= 6'(control_pkg::OFFSET_NEIGHBOUR)
+             && field < 6'(control_pkg::OFFSET_NEIGHBOUR + NEIGHBOURS))
+      field_mask = 21'h7;
+    else if (field >= 6'(control_pkg::OFFSET_WEIGHT) && field <= LAST_OFFSET)
+      field_mask = 21'h3ffff;
+  endfunction
+
+  /* verilator lint_off PROCASSINIT */
+  logic [20:0] mirror [512] = '{default: '0};
+  /* verilator lint_on PROCASSINIT */
+
+  logic        mirror_write, port_valid, data_valid;
+  logic [8:0]  mirror_address, port_address, port_next;
+  logic [20:0] mirror_value, mirror_data;
 
   assign port_next = read ? read_address : copy_address;
 
-  for (genvar a = 0; a < 8; a++) begin : bank_read
-    logic [5:0] port;
-    logic       bank;
-
-    (* keep *) always_ff @(posedge clk) begin
-      port <= port_next[5:0];
-      bank <= active_bank;
-    end
-
-    always_ff @(posedge clk) begin
-      per_antenna[a] <= '0;
-      case (port[5:3])
-        3'd0:
-          per_antenna[a] <= {25'd0, term_bank[bank][a][port[2:0]]};
-        3'd1:
-          if (!port[2] && !port[1])
-            per_antenna[a] <= {11'd0, shift_bank[bank][a][port[0]],
-                               gain_bank[bank][a][port[0]]};
-          else if (port[2] && 32'(port[1:0]) < NEIGHBOURS)
-            per_antenna[a] <= {29'd0, index_bank[bank][a][port[1:0]]};
-        3'd2:
-          if (32'(port[2:1]) < NEIGHBOURS)
-            per_antenna[a] <= {14'd0, port[0] ? weight_bank[bank][a][port[2:1]][17:0]
-                                              : weight_bank[bank][a][port[2:1]][35:18]};
-        default: ;
-      endcase
-    end
+  always_ff @(posedge clk) begin
+    mirror_write   <= !rst && store && field_mask(offset) != '0;
+    mirror_address <= {shadow, antenna, offset[4:0]};
+    mirror_value   <= value & field_mask(offset);
+    port_address   <= {active_bank, port_next[8:6], port_next[4:0]};
+    port_valid     <= !port_next[5];
   end
 
   always_ff @(posedge clk) begin
-    port_antenna <= port_next[8:6];
-    read_antenna <= port_antenna;
-    read_data    <= per_antenna[read_antenna];
+    if (mirror_write)
+      mirror[mirror_address] <= mirror_value;
+    mirror_data <= mirror[port_address];
+    data_valid  <= port_valid;
+    read_data   <= data_valid ? {11'd0, mirror_data} : '0;
   end
 
 endmodule

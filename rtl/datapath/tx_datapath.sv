@@ -43,6 +43,25 @@ module tx_datapath #(
                          + PREDISTORTER_LATENCY;
 
   // ===========================================================================
+  // Reset copies
+  // ===========================================================================
+  // Each antenna and the neighbour bus take their own registered copy of the
+  // core reset, because one net into every datapath register spans the die.
+  // keep stops synthesis from merging the copies. The copies lag the core
+  // reset by one cycle, and the elastic buffer releases its first sample
+  // many cycles after that reset ends.
+  logic [7:0] antenna_rst;
+  logic       bus_rst;
+
+  for (genvar k = 0; k < 8; k++) begin : reset_copy
+    (* keep *) always_ff @(posedge clk)
+      antenna_rst[k] <= rst;
+  end
+
+  (* keep *) always_ff @(posedge clk)
+    bus_rst <= rst;
+
+  // ===========================================================================
   // Half-band interpolators
   // ===========================================================================
 
@@ -52,7 +71,7 @@ module tx_datapath #(
   for (genvar k = 0; k < 8; k++) begin : interpolator
     halfband u_halfband (
       .clk             (clk),
-      .rst             (rst),
+      .rst             (antenna_rst[k]),
       .in_valid        (in_valid),
       .in_tag          (in_tag),
       .in_frame_start  (in_frame_start),
@@ -75,7 +94,7 @@ module tx_datapath #(
     .HALVES (2)
   ) u_neighbour_bus (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (bus_rst),
     .in_valid        (hb_valid[0]),
     .in_tag          (hb_tag[0]),
     .in_frame_start  (hb_frame_start[0]),
@@ -117,7 +136,7 @@ module tx_datapath #(
       .NEIGHBOURS (NEIGHBOURS)
     ) u_combiner (
       .clk             (clk),
-      .rst             (rst),
+      .rst             (antenna_rst[k]),
       .in_valid        (bus_valid[HALF]),
       .in_tag          (bus_tag[HALF]),
       .in_frame_start  (bus_frame_start[HALF]),
@@ -135,7 +154,7 @@ module tx_datapath #(
 
     predistorter u_predistorter (
       .clk             (clk),
-      .rst             (rst),
+      .rst             (antenna_rst[k]),
       .in_valid        (coupled_valid),
       .in_tag          (coupled_tag),
       .in_frame_start  (coupled_frame_start),
@@ -176,11 +195,11 @@ module tx_datapath #(
   // Simulation stops if the flags of another antenna ever differ.
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst && (hb_valid != {8{hb_valid[0]}} || pd_valid != {8{pd_valid[0]}}))
+    if (!bus_rst && (hb_valid != {8{hb_valid[0]}} || pd_valid != {8{pd_valid[0]}}))
       $fatal(1, "tx_datapath: antenna valid strobes out of lockstep");
-    if (!rst && hb_valid[0] && (hb_tag != {8{hb_tag[0]}} || hb_frame_start != {8{hb_frame_start[0]}}))
+    if (!bus_rst && hb_valid[0] && (hb_tag != {8{hb_tag[0]}} || hb_frame_start != {8{hb_frame_start[0]}}))
       $fatal(1, "tx_datapath: half-band flags differ between antennas");
-    if (!rst && pd_valid[0] && (pd_tag != {8{pd_tag[0]}} || pd_frame_start != {8{pd_frame_start[0]}}))
+    if (!bus_rst && pd_valid[0] && (pd_tag != {8{pd_tag[0]}} || pd_frame_start != {8{pd_frame_start[0]}}))
       $fatal(1, "tx_datapath: predistorter flags differ between antennas");
   end
 `endif
