@@ -148,6 +148,7 @@ Offset      Name         Type   Fields
 ==========  ===========  =====  ==============================================================
 
 Neighbour 3 and its weight are used only when the fourth neighbour is built.
+Offsets that hold no register, and the bits above each field, read as zero.
 
 3.3 Tables
 ----------

@@ -177,8 +177,9 @@ dropped, never replayed.
 -----------------------------------
 
 The release point (RELEASE_POINT), the active bank, the swap sequence count,
-both banks of the correction registers and the tables are held in registers
-and memories that only configuration of the device initializes. A bus reset
+both banks of the correction registers, the block RAM that mirrors them for
+host reads and the tables are held in registers and memories that only
+configuration of the device initializes. A bus reset
 therefore leaves the correction in use unchanged. The release point is loaded
 from the bitstream at power-up and the host can write a calibrated value
 afterwards.
