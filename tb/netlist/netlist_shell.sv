@@ -1,0 +1,131 @@
+// ===========================================================================
+// netlist_shell.sv -- synthesized netlist under the top-level name
+// ===========================================================================
+
+module crescent_dpd_top (
+  input  logic        ref_clk_p,
+  input  logic        bb_clk_p,
+  input  logic        bb_frame_p,
+  input  logic [7:0]  bb_data_p,
+  output logic        daca_clk_p,
+  output logic        daca_frame_p,
+  output logic [7:0]  daca_data_p,
+  output logic        daca_reset_n,
+  output logic        daca_txen,
+  output logic        dacb_clk_p,
+  output logic        dacb_frame_p,
+  output logic [7:0]  dacb_data_p,
+  output logic        dacb_reset_n,
+  output logic        dacb_txen,
+  output logic [7:0]  pa_en,
+  input  logic [7:0]  pa_alarm_n,
+  input  logic        adc_clk,
+  input  logic [11:0] adc_data_i,
+  input  logic [11:0] adc_data_q,
+  input  logic [1:0]  adc_ovr,
+  output logic        sdram_clk,
+  output logic        sdram_cke,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq,
+  input  logic        osc_25m,
+  input  logic        qspi_sclk,
+  input  logic        qspi_cs_n,
+  inout  wire  [3:0]  qspi_io,
+  input  logic        rst_n,
+  output logic        irq_n,
+  output logic [2:0]  rf_sel
+);
+
+  crescent_dpd_netlist netlist (
+    .ref_clk_p    (ref_clk_p),
+    .bb_clk_p     (bb_clk_p),
+    .bb_frame_p   (bb_frame_p),
+    .bb_data_p    (bb_data_p),
+    .daca_clk_p   (daca_clk_p),
+    .daca_frame_p (daca_frame_p),
+    .daca_data_p  (daca_data_p),
+    .daca_reset_n (daca_reset_n),
+    .daca_txen    (daca_txen),
+    .dacb_clk_p   (dacb_clk_p),
+    .dacb_frame_p (dacb_frame_p),
+    .dacb_data_p  (dacb_data_p),
+    .dacb_reset_n (dacb_reset_n),
+    .dacb_txen    (dacb_txen),
+    .pa_en        (pa_en),
+    .pa_alarm_n   (pa_alarm_n),
+    .adc_clk      (adc_clk),
+    .adc_data_i   (adc_data_i),
+    .adc_data_q   (adc_data_q),
+    .adc_ovr      (adc_ovr),
+    .sdram_clk    (sdram_clk),
+    .sdram_cke    (sdram_cke),
+    .sdram_ras_n  (sdram_ras_n),
+    .sdram_cas_n  (sdram_cas_n),
+    .sdram_we_n   (sdram_we_n),
+    .sdram_ba     (sdram_ba),
+    .sdram_a      (sdram_a),
+    .sdram_dqm    (sdram_dqm),
+    .sdram_dq     (sdram_dq),
+    .osc_25m      (osc_25m),
+    .qspi_sclk    (qspi_sclk),
+    .qspi_cs_n    (qspi_cs_n),
+    .qspi_io      (qspi_io),
+    .rst_n        (rst_n),
+    .irq_n        (irq_n),
+    .rf_sel       (rf_sel)
+  );
+
+  // ===========================================================================
+  // Probes
+  // ===========================================================================
+  // The top-level testbench watches these nets of the RTL top. Synthesis
+  // keeps them under the same names in the flattened netlist.
+  logic             clk_bus, clk_core, core_rst, link_rst, bus_rst;
+  logic             buffer_valid, sample_tag, datapath_valid, datapath_tag;
+  logic             swap_request, swap_acknowledge, tbl_copy;
+  logic [8:0]       tbl_addr;
+  logic [7:0][7:0]  tbl_we;
+  logic [7:0][31:0] buffer_data;
+
+  assign clk_bus          = netlist.clk_bus;
+  assign clk_core         = netlist.clk_core;
+  assign core_rst         = netlist.core_rst;
+  assign link_rst         = netlist.link_rst;
+  assign bus_rst          = netlist.bus_rst;
+  assign buffer_valid     = netlist.buffer_valid;
+  assign sample_tag       = netlist.sample_tag;
+  assign datapath_valid   = netlist.datapath_valid;
+  assign datapath_tag     = netlist.datapath_tag;
+  assign swap_request     = netlist.swap_request;
+  assign swap_acknowledge = netlist.swap_acknowledge;
+  assign tbl_copy         = netlist.tbl_copy;
+  assign tbl_addr         = netlist.tbl_addr;
+  assign tbl_we           = netlist.tbl_we;
+  assign buffer_data      = netlist.buffer_data;
+
+  // ===========================================================================
+  // DAC B divider phase
+  // ===========================================================================
+  // The testbench sets the start phase through u_clocks.dacb_divider.count.
+  // In the netlist that divider is the flat instance u_clocks.dacb_divider,
+  // so the value is passed on from a stand-in of the same path.
+  netlist_clocks_probe u_clocks ();
+
+  always @(u_clocks.dacb_divider.count)
+    if (u_clocks.dacb_divider.count >= 0)
+      netlist.\u_clocks.dacb_divider .count <= u_clocks.dacb_divider.count;
+
+endmodule
+
+module netlist_clocks_probe;
+  netlist_divider_probe dacb_divider ();
+endmodule
+
+module netlist_divider_probe;
+  int count = -1;
+endmodule
