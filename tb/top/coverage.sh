@@ -75,7 +75,7 @@ chmod +x "$binary"
 EOF
 chmod +x "$out/shim/verilator"
 
-# Instrumented cases run about twice as slowly as plain ones
+# Instrumented cases run slower, so the time-out is raised
 export TB_CASE_TIMEOUT=${TB_CASE_TIMEOUT:-900}
 export TB_JOBS=${TB_JOBS:-3}
 
