@@ -13,6 +13,8 @@ TARGET_PERCENT = 90.0
 ROOT = Path(__file__).resolve().parent.parent
 POINT = re.compile(r"^C '(.*)' (\d+)$")
 RANGES = re.compile(r"^\d+(-\d+)?(,\d+(-\d+)?)*$")
+PROCEDURAL = re.compile(r"^\s*(always|always_ff|always_comb|always_latch|initial)\b", re.MULTILINE)
+COMMENTS = re.compile(r"//[^\n]*|/\*.*?\*/", re.DOTALL)
 
 
 class CoverageError(Exception):
@@ -125,6 +127,10 @@ def line_counts(counts, root):
     return files
 
 
+def has_procedural_code(path):
+    return bool(PROCEDURAL.search(COMMENTS.sub("", path.read_text())))
+
+
 def uncovered_blocks(lines):
     """Runs of uncovered lines, counted over instrumented lines only."""
     blocks = []
@@ -180,14 +186,17 @@ def main():
     percent = 100.0 * total_hit / total_lines
     print(f"{'total':<40} {total_lines:>6} {total_hit:>6} {percent:>7.1f}%")
 
-    # Files without procedural code have no points and stay out of the total
-    on_disk = sorted(path.relative_to(arguments.root).as_posix()
-                     for path in arguments.root.glob("rtl/*/*.sv"))
-    absent = [name for name in on_disk if name not in rtl]
-    if absent:
-        print("\nrtl/ files without coverage points (not counted):")
-        for name in absent:
-            print(f"  {name}")
+    # Verilator puts points in procedural code only, so a file of assignments
+    # and instances has none. A file with always or initial blocks and no
+    # point was never elaborated under the testbench, and fails the run.
+    on_disk = sorted(arguments.root.glob("rtl/*/*.sv"))
+    absent = [path for path in on_disk if path.relative_to(arguments.root).as_posix() not in rtl]
+    unelaborated = [path for path in absent if has_procedural_code(path)]
+    structural = [path for path in absent if path not in unelaborated]
+    if structural:
+        print("\nrtl/ files without procedural code (no points, not counted):")
+        for path in structural:
+            print(f"  {path.relative_to(arguments.root).as_posix()}")
 
     if arguments.blocks > 0:
         blocks = [(size, name, start, end)
@@ -199,6 +208,11 @@ def main():
             span = f"{start}" if start == end else f"{start}-{end}"
             print(f"  {size:>4}  {name}:{span}")
 
+    if unelaborated:
+        for path in unelaborated:
+            print(f"coverage_report: FAIL {path.relative_to(arguments.root).as_posix()} "
+                  "has always or initial blocks but no coverage point")
+        return 1
     if percent < TARGET_PERCENT:
         print(f"coverage_report: FAIL total {percent:.2f}% is below {TARGET_PERCENT:.0f}%")
         return 1

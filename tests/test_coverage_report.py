@@ -65,6 +65,19 @@ def test_runs_summed():
     assert table(output)["total"] == (10, 10)
 
 
+def test_structural_file_listed_not_counted():
+    status, output = run_report("good.dat", root=CASES / "tree")
+    assert status == 0, output
+    assert "rtl/top/wires.sv" in output
+    assert table(output)["total"] == (19, 18)
+
+
+def test_procedural_file_without_points_fails():
+    status, output = run_report("good.dat", root=CASES / "tree_unelaborated")
+    assert status == 1, output
+    assert "FAIL rtl/top/counter.sv has always or initial blocks" in output
+
+
 # ---------------------------------------------------------------------------
 # Target
 # ---------------------------------------------------------------------------
@@ -88,7 +101,8 @@ def test_below_target_fails():
 @pytest.mark.parametrize("name, message", [
     ("empty.dat", "empty file"),
     ("header_only.dat", "no coverage points"),
-    ("truncated.dat", "truncated"),
+    ("truncated.dat", "file truncated"),
+    ("truncated_count.dat", "file truncated"),
     ("unparsable.dat", "unparsable line"),
     ("bad_ranges.dat", "line ranges"),
     ("no_rtl.dat", "no line of rtl/"),

@@ -47,6 +47,10 @@ text = (HERE / "good.dat").read_text()
 cut = text.index("' 0\n", text.index("\x0230")) - 5
 (HERE / "truncated.dat").write_text(text[:cut])
 
+# Cut inside the count of the last point, which leaves a well-formed line
+text = HEADER + point("rtl/output/mute_control.sv", 10, "line", "block", 12, "10-14")
+(HERE / "truncated_count.dat").write_text(text[:-2])
+
 # Threshold at exactly 90 of 100 lines, and one line short of it
 write("boundary_pass.dat", [
     point("rtl/control/register_bus.sv", 1, "line", "block", 7, "1-90"),
