@@ -136,17 +136,95 @@ task automatic expect_transmitting;
     fail($sformatf("transmit enable A %b B %b at the end of the case", daca_txen, dacb_txen));
 endtask
 
+int arrival_read = -1;
+
+function automatic string fault_text(input bit fault);
+  if (fault)
+    return "(fault)";
+  return "";
+endfunction
+
 // The fault marks a wait (R - A - 12) mod 4 of 0 and nothing else
-task automatic read_arrival(input string label);
+task automatic read_arrival(input string label, input bit report = 1'b1);
   logic [31:0] word;
   int          wait_cycles;
   read_word(REG_ARRIVAL, word);
+  arrival_read = word[1:0];
   wait_cycles = (release_point - int'(word[1:0]) - 12 + 16) % 4;
   if (negative == "arrival") wait_cycles = (wait_cycles + 2) % 4;
-  figure($sformatf("%s_arrival=%0d%s", label, word[1:0], word[8] ? "(fault)" : ""));
+  if (report)
+    figure($sformatf("%s_arrival=%0d%s", label, word[1:0], fault_text(word[8])));
+  else
+    $display("%0t tb_top: %s arrival %0d wait %0d fault %0d", $realtime, label, word[1:0], wait_cycles, word[8]);
   if (word[8] != (wait_cycles == 0))
     fail($sformatf("%s: ARRIVAL reads %h, a wait of %0d with release point %0d", label, word,
                    wait_cycles, release_point));
+endtask
+
+// ---------------------------------------------------------------------------
+// Arrival moves
+// ---------------------------------------------------------------------------
+// The host calibrates R as (A + 12 + 2) mod 4
+function automatic int calibrated_arrival;
+  return (release_point + 2) % 4;
+endfunction
+
+// Clock stop, relock at a new link phase, and enough rows after the
+// resume to check it. Returns 0 when the stream is too short.
+task automatic relock(input int row, input real phase_ns, input string name, output bit done,
+                      input int release_cycles = 0);
+  int resume_row;
+  done = 1'b0;
+  if (row + 200 > rows) begin
+    fail($sformatf("%s: stream of %0d rows too short for a relock at row %0d", name, rows, row));
+    return;
+  end
+  stop_link_at(row, 30, phase_ns, name);
+  if (release_cycles * CORE_NS != latency_shift(link.restart_row))
+    shift_release(release_cycles);
+  resume_row = relock_resume(link.restart_row);
+  if (resume_row + 40 > rows) begin
+    fail($sformatf("%s: stream of %0d rows ends before the resume at row %0d", name, rows, resume_row));
+    return;
+  end
+  wait_row(resume_row + 16);
+  done = 1'b1;
+endtask
+
+// A link phase of whole core cycles moves the arrival by exactly as many
+// cycles, because the link runs at the core rate on the reference grid
+task automatic expect_arrival(input string label, input int cycles);
+  logic [31:0] word;
+  int          expected;
+  bit          fault;
+  expected = (calibrated_arrival() + cycles + 16) % 4;
+  fault    = (cycles + 16) % 4 == 2;
+  read_word(REG_ARRIVAL, word);
+  figure($sformatf("%s_arrival=%0d%s", label, word[1:0], fault_text(word[8])));
+  if (negative == "arrival") fault = !fault;
+  if (word[1:0] != 2'(expected) || word[8] != fault)
+    fail($sformatf("%s: ARRIVAL reads %h after a move of %0d cycles, expected arrival %0d and fault %0d",
+                   label, word, cycles, expected, fault));
+endtask
+
+// Sticky latency fault, with the link locked and the outputs running
+task automatic expect_latency_fault(input string label, input bit fault);
+  logic [31:0] word;
+  read_word(REG_FAULTS, word);
+  figure($sformatf("%s_faults=%h", label, word));
+  if (negative == "fault_register") fault = !fault;
+  if (word[4] != fault)
+    fail($sformatf("%s: FAULTS reads %h, expected latency fault bit %0d", label, word, fault));
+  read_word(REG_STATUS, word);
+  if (!word[2] || word[4])
+    fail($sformatf("%s: STATUS reads %h, link not locked or outputs muted", label, word));
+endtask
+
+// Samples of rows from the next relock on leave earlier or later by the
+// given number of core cycles
+task automatic shift_release(input int cycles);
+  shift_from_row.push_back(link.restart_row);
+  shift_by_ns.push_back(negative == "latency_shift" ? 0.0 : cycles * CORE_NS);
 endtask
 
 task automatic expect_no_timeout(input string what);
@@ -382,24 +460,120 @@ task automatic case_reference_dropout;
 endtask
 
 task automatic case_dr1_relock;
-  int  relocks, draw;
-  real phase_ns, at_ns;
-  if (!$value$plusargs("relocks=%d", relocks)) relocks = 10;
+  int          relocks, reset_every, draw, resets, row, restarts;
+  int          arrivals[4] = '{0, 0, 0, 0};
+  real         phase_ns, at_ns, phase_min = 0.0, phase_max = 0.0;
+  bit          done;
+  logic [31:0] word;
+  if (!$value$plusargs("relocks=%d", relocks)) relocks = 100;
+  if (!$value$plusargs("reset_every=%d", reset_every)) reset_every = 10;
+
+  // Phase and wander together stay under one core period, so every
+  // arrival lies within one cycle of the calibrated one
+  link.wander_ns        = 1.5;
+  link.wander_period_ns = 47000.0;
   bring_up();
   run_whole_program();
-  // Every third relock is followed by a core reset at the new link phase
+
+  row    = 200;
+  resets = 0;
   for (int k = 0; k < relocks; k++) begin
     draw     = $urandom_range(0, 1200);
     phase_ns = (draw - 600) / 100.0;
-    stop_link_at(300 + 500 * k, 30, phase_ns, $sformatf("relock_%0d", k));
-    figure($sformatf("phase%0d=%0.2f", k, phase_ns));
-    wait_row(link.restart_row + 2 * frame_length + 70);
-    read_arrival($sformatf("relock%0d", k));
-    if (k % 3 == 2) begin
+    if (negative == "relock_phase" && k == 1) phase_ns += 2.0 * CORE_NS;
+    if (phase_ns < phase_min) phase_min = phase_ns;
+    if (phase_ns > phase_max) phase_max = phase_ns;
+    relock(row, phase_ns, $sformatf("relock_%0d", k), done);
+    if (!done) break;
+    read_arrival($sformatf("relock %0d phase %0.2f ns", k, phase_ns), 1'b0);
+    arrivals[arrival_read]++;
+    if (arrival_read == (calibrated_arrival() + 2) % 4)
+      fail($sformatf("relock %0d: arrival %0d is two cycles from the calibrated %0d after a move under one period",
+                     k, arrival_read, calibrated_arrival()));
+
+    // Core reset at this link phase, then wait for its resume row
+    if (k % reset_every == reset_every - 1) begin
+      restarts = restart_row.size();
       soft_reset(0, at_ns);
       add_event($sformatf("core_reset_%0d", k), at_ns, 1000.0, AFTER_RESTART);
+      while (restart_row.size() == restarts)
+        @(link.slot_done);
+      wait_row(restart_row[$] + 64 + 16);
+      resets++;
     end
+    row = link.last_row + 1;
   end
+
+  figure($sformatf("relocks=%0d core_resets=%0d phase=%0.2f..%0.2fns wander=1.5ns arrivals=%0d/%0d/%0d/%0d last_row=%0d",
+                   relocks, resets, phase_min, phase_max, arrivals[0], arrivals[1], arrivals[2], arrivals[3],
+                   link.last_row));
+  read_word(REG_FAULTS, word);
+  if (word[4])
+    fail($sformatf("FAULTS reads %h after the relocks, latency fault set", word));
+  finish_rows();
+  expect_transmitting();
+endtask
+
+// Two cycles late keeps the release cycle, two cycles early moves it one
+// output sample earlier. Both are flagged and transmitted, and a relock at
+// the calibrated phase restores the reference latency.
+task automatic case_latency_fault;
+  bit done;
+  bring_up();
+  run_whole_program();
+  wait_row(release_row + 64 + 16);
+  expect_arrival("first", 0);
+  clear_faults();
+  expect_latency_fault("first", 1'b0);
+
+  relock(200, 2.0 * CORE_NS, "late_2", done);
+  if (!done) return;
+  expect_arrival("late2", 2);
+  expect_latency_fault("late2", 1'b1);
+  wait_row(link.last_row + 100);
+
+  // ARRIVAL follows each lock, FAULTS holds until written
+  relock(link.last_row + 1, 0.0, "back_1", done);
+  if (!done) return;
+  expect_arrival("back1", 0);
+  expect_latency_fault("back1", 1'b1);
+  write_word(REG_FAULTS, 32'h10);
+  expect_latency_fault("cleared", 1'b0);
+  expect_register(REG_FAULTS, 32'h2, 32'h2, "FAULTS word missing bit after clearing bit 4 alone");
+
+  relock(link.last_row + 1, -2.0 * CORE_NS, "early_2", done, -4);
+  if (!done) return;
+  expect_arrival("early2", -2);
+  expect_latency_fault("early2", 1'b1);
+  wait_row(link.last_row + 100);
+
+  relock(link.last_row + 1, 0.0, "back_2", done, 0);
+  if (!done) return;
+  expect_arrival("back2", 0);
+  write_word(REG_FAULTS, 32'h10);
+  expect_latency_fault("recovered", 1'b0);
+  finish_rows();
+  expect_transmitting();
+endtask
+
+// Waits of 1 and 3 keep the release cycle and raise no fault
+task automatic case_arrival_one_cycle;
+  bit done;
+  bring_up();
+  run_whole_program();
+  wait_row(release_row + 64 + 16);
+  expect_arrival("first", 0);
+  clear_faults();
+
+  relock(200, CORE_NS, "late_1", done);
+  if (!done) return;
+  expect_arrival("late1", 1);
+  expect_latency_fault("late1", 1'b0);
+
+  relock(link.last_row + 1, -CORE_NS, "early_1", done);
+  if (!done) return;
+  expect_arrival("early1", -1);
+  expect_latency_fault("early1", 1'b0);
   finish_rows();
   expect_transmitting();
 endtask
@@ -973,6 +1147,8 @@ initial begin wait (case_go); if (case_name == "dr9_mark_flip"                  
 initial begin wait (case_go); if (case_name == "dr11_dacb_phase"                ) begin claimed = 1'b1; case_dr11_dacb_phase(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "dr13_qspi_read"                 ) begin claimed = 1'b1; case_dr13_qspi_read(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "release_point_constant"         ) begin claimed = 1'b1; case_release_point_constant(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "latency_fault"                  ) begin claimed = 1'b1; case_latency_fault(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "arrival_one_cycle"              ) begin claimed = 1'b1; case_arrival_one_cycle(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "writes_after_swap"              ) begin claimed = 1'b1; case_writes_after_swap(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "swap_correction_set"            ) begin claimed = 1'b1; case_generic_readback(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "cross_terms"                    ) begin claimed = 1'b1; case_generic_readback(); finish_case(); end end

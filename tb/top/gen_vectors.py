@@ -179,8 +179,8 @@ def case_smoke():
     return program
 
 
-def case_light(frame_length, rows, swap_frame=2):
-    return lambda: light_program(frame_length, rows, swap_frame)[0]
+def case_light(frame_length, rows, swap_frame=2, offset=4000):
+    return lambda: light_program(frame_length, rows, swap_frame, offset=offset)[0]
 
 
 def case_swap_correction_set():
@@ -361,7 +361,7 @@ CASES = {
     "reset_obs": case_light(64, 800),
     "drifting_link_clock": case_light(64, 1800),
     "reference_dropout": case_light(64, 1000),
-    "dr1_relock": case_light(64, 5400),
+    "dr1_relock": case_light(32, 28600, offset=0),
     "dr2_swap_boundary": case_light(64, 700, swap_frame=4),
     "dr5_mute_time": case_light(64, 1500),
     "dr7_reset_around_swap": case_term_updates(128, 2000, [2, 5, 9, 13]),
@@ -372,6 +372,8 @@ CASES = {
     "swap_correction_set": case_swap_correction_set,
     "cross_terms": case_cross_terms,
     "release_point_constant": case_light(64, 1100),
+    "latency_fault": case_light(32, 1900),
+    "arrival_one_cycle": case_light(32, 900),
     "partial_update": case_partial_update,
     "writes_after_swap": case_writes_after_swap,
     "calibrate": case_identity,

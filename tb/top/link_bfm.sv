@@ -14,7 +14,7 @@ module link_bfm (
   localparam real BIT_NS   = 1000.0 / 491.52;
   localparam real SLOT_NS  = 32.0 * BIT_NS;
   localparam real TWO_PI   = 6.283185307179586;
-  localparam int  MAX_ROWS = 8192;
+  localparam int  MAX_ROWS = 32768;
 
   localparam logic [31:0] TRAINING_WORD = 32'hA5C3_0F96;
   localparam logic [7:0]  SYNC          = 8'hB8;
@@ -258,9 +258,10 @@ module link_bfm (
         first_lost_ns = start_ns + (slot + 1) * SLOT_NS;
         stop_slots    = 0;
       end
-      // Leave the stop early enough that a new phase never puts a bit in the past
+      // Leave the stop early enough that a new phase, up to three core
+      // cycles early, never puts a bit in the past
       if (slot < stopped_until) begin
-        when = start_ns + (slot + 1) * SLOT_NS - 16.0;
+        when = start_ns + (slot + 1) * SLOT_NS - 25.0;
         if (when > $realtime)
           #(when - $realtime);
         slot++;

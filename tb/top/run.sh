@@ -14,12 +14,14 @@ repo=$(cd "$here/../.." && pwd)
 jobs=${TB_JOBS:-3}
 case_timeout=${TB_CASE_TIMEOUT:-300}
 
+# dr1_relock runs for about three minutes, so it starts first
 all_cases=(
-  smoke short_frames stalls crc_errors link_loss_and_return
+  dr1_relock smoke short_frames stalls crc_errors link_loss_and_return
   reset_core reset_link reset_bus reset_obs drifting_link_clock reference_dropout
-  dr1_relock dr2_swap_boundary dr5_mute_time dr7_reset_around_swap dr8_link_clock_stop
+  dr2_swap_boundary dr5_mute_time dr7_reset_around_swap dr8_link_clock_stop
   dr9_mark_flip dr11_dacb_phase0 dr11_dacb_phase1 dr13_qspi_read
-  swap_correction_set cross_terms release_point_constant partial_update writes_after_swap
+  swap_correction_set cross_terms release_point_constant latency_fault arrival_one_cycle
+  partial_update writes_after_swap
   swap_write_refused swap_write_then_arm swap_core_reset_after_flip swap_bus_reset_while_armed
   swap_bus_reset_during_drain swap_bus_reset_during_copy swap_core_held_in_reset
   swap_core_reset_during_drain swap_stale_ack_after_core_reset swap_arm_after_bus_reset
@@ -72,9 +74,10 @@ vectors_for() {
 }
 
 simulate() {
-  local label=$1 name=$2 dir=$3
+  local label=$1 name=$2 dir=$3 limit=$case_timeout
   shift 3
-  timeout "$case_timeout" "$out/obj/Vtb_top" +case="$name" +vectors="$dir" "$@" \
+  [ "$label" != dr1_relock ] || limit=$((2 * case_timeout))
+  timeout "$limit" "$out/obj/Vtb_top" +case="$name" +vectors="$dir" "$@" \
     > "$out/logs/$label.log" 2>&1 || true
 }
 

@@ -19,7 +19,7 @@ module tb_top;
   localparam real CORE_NS     = 1000.0 / 122.88;
   localparam real SLOT_NS     = 1000.0 / 15.36;
   localparam real OUT_NS      = SLOT_NS / 2.0;
-  localparam int  MAX_OUT     = 16384;
+  localparam int  MAX_OUT     = 65536;
   localparam int  TAINT_ROWS  = 17;
 
   // Link slots start on a fixed phase of the reference grid in every case
@@ -199,6 +199,8 @@ module tb_top;
       count = $fscanf(file, "%h %h %h %h %h %h %h %h %h\n", tag, words[0], words[1], words[2],
                       words[3], words[4], words[5], words[6], words[7]);
       if (count != 9) break;
+      if (outputs >= MAX_OUT)
+        $fatal(1, "tb_top: more than %0d samples in %s/expected.txt", MAX_OUT, vectors);
       expected_tag[outputs]   = tag[0];
       expected_words[outputs] = words;
       outputs++;
@@ -263,6 +265,7 @@ module tb_top;
   int     unsent_errors     = 0;
   int     repeat_errors     = 0;
   int     missing           = 0;
+  int     shifted_samples   = 0;
   int     failures          = 0;
   bit     observed    [2][MAX_OUT];
   real    observed_ns [2][MAX_OUT];
@@ -292,15 +295,37 @@ module tb_top;
     $display("%0t tb_top: ERROR %s", $realtime, message);
   endfunction
 
+  // Rows from which a case expects the release, and so the latency, to have
+  // moved on purpose. The first sample of the case sets the reference.
+  int     shift_from_row[$];
+  real    shift_by_ns[$];
+
+  function automatic real latency_shift(input int row);
+    real shift = 0.0;
+    foreach (shift_from_row[k])
+      if (row >= shift_from_row[k])
+        shift = shift_by_ns[k];
+    return shift;
+  endfunction
+
+  function automatic real expected_latency_ns(input int row);
+    return latency_ref_ns + latency_shift(row);
+  endfunction
+
   function automatic real row_output_ns(input int j);
     int row = release_row + j / 2;
-    return link.row_nominal_ns[row] + latency_ref_ns + (j % 2) * OUT_NS;
+    return link.row_nominal_ns[row] + expected_latency_ns(row) + (j % 2) * OUT_NS;
+  endfunction
+
+  function automatic int index_for(input real at_ns, input real latency_ns);
+    real position;
+    position = 2.0 * (at_ns - latency_ns - link.start_ns) / SLOT_NS - 2.0 * (link.data_slot + 1);
+    return int'(position + 0.5) - 2 * release_row;
   endfunction
 
   function automatic int index_at(input real at_ns);
-    real position;
-    position = 2.0 * (at_ns - latency_ref_ns - link.start_ns) / SLOT_NS - 2.0 * (link.data_slot + 1);
-    return int'(position + 0.5) - 2 * release_row;
+    int guess = index_for(at_ns, latency_ref_ns);
+    return index_for(at_ns, expected_latency_ns(release_row + guess / 2));
   endfunction
 
   // Transmit enable at the pins
@@ -476,12 +501,14 @@ module tb_top;
     if (!latency_set) begin
       latency_ref_ns = latency;
       latency_set    = 1'b1;
-    end else if (latency > latency_ref_ns + 0.5 || latency < latency_ref_ns - 0.5) begin
+    end else if (latency > expected_latency_ns(row) + 0.5 || latency < expected_latency_ns(row) - 0.5) begin
       latency_errors++;
       if (latency_errors <= 8)
-        fail($sformatf("DAC %s row %0d latency %0.2f ns, first %0.2f ns", dac == 0 ? "A" : "B",
-                       row, latency, latency_ref_ns));
+        fail($sformatf("DAC %s row %0d latency %0.2f ns, expected %0.2f ns", dac == 0 ? "A" : "B",
+                       row, latency, expected_latency_ns(row)));
     end
+    if (latency_shift(row) != 0.0) shifted_samples++;
+    latency -= latency_shift(row);
     if (latency < latency_min_ns) latency_min_ns = latency;
     if (latency > latency_max_ns) latency_max_ns = latency;
 
@@ -632,12 +659,16 @@ module tb_top;
   endfunction
 
   function automatic void evaluate_events;
-    real zero_ns, resume_ns, mute_ns;
-    int  resume_row, resume_index;
+    real zero_ns, resume_ns, mute_ns, resume_latency_ns, deviation_ns;
+    int  resume_row, resume_index, resumes_checked;
+    real deviation_max_ns;
 
+    resumes_checked  = 0;
+    deviation_max_ns = 0.0;
     foreach (event_name[e]) begin
       mute_ns    = 0.0;
       resume_row = -1;
+      resume_latency_ns = 0.0;
       event_end_ns[e] = event_ns[e];
       if (event_resume_row[e] == AFTER_RESTART) begin
         foreach (restart_ns[k])
@@ -678,10 +709,21 @@ module tb_top;
         if (resume_row >= 0 && resume_row != release_row + resume_index / 2)
           fail($sformatf("event %s: DAC A and DAC B resumed on different rows", event_name[e]));
         resume_row = release_row + resume_index / 2;
+
+        // Latency of the first sample after the event
+        resume_latency_ns = resume_ns - link.row_nominal_ns[resume_row] - (resume_index % 2) * OUT_NS;
+        deviation_ns = resume_latency_ns - expected_latency_ns(resume_row);
+        if (deviation_ns < 0.0) deviation_ns = -deviation_ns;
+        if (deviation_ns > deviation_max_ns) deviation_max_ns = deviation_ns;
+        if (deviation_ns > 0.5)
+          fail($sformatf("event %s: DAC %s resumed at latency %0.2f ns, expected %0.2f ns", event_name[e],
+                         dac == 0 ? "A" : "B", resume_latency_ns, expected_latency_ns(resume_row)));
+        else if (dac == 1)
+          resumes_checked++;
       end
 
-      $display("tb_top: event %-14s at %10.1f ns  mute %6.1f ns (limit %6.1f)  resume row %0d%s",
-               event_name[e], event_ns[e], mute_ns, event_limit_ns[e], resume_row,
+      $display("tb_top: event %-14s at %10.1f ns  mute %6.1f ns (limit %6.1f)  resume row %0d latency %0.2f cycles%s",
+               event_name[e], event_ns[e], mute_ns, event_limit_ns[e], resume_row, resume_latency_ns / CORE_NS,
                event_resume_row[e] < 0 ? ""
                : superseded(e, event_resume_row[e]) ? $sformatf(" (model %0d, later event first)", event_resume_row[e])
                : $sformatf(" (model %0d)", event_resume_row[e]));
@@ -695,6 +737,9 @@ module tb_top;
                        event_resume_row[e]));
       end
     end
+    if (event_name.size() > 0)
+      figure($sformatf("events=%0d resumed_at_latency=%0d resume_deviation=%0.3fns", event_name.size(),
+                       resumes_checked, deviation_max_ns));
   endfunction
 
   // Every expected sample whose time falls in the checked span and outside
@@ -818,6 +863,9 @@ module tb_top;
     if (ownership_errors > 0)
       fail($sformatf("%0d port B writes hit a bank in use", ownership_errors));
     figure($sformatf("port_b_writes=%0d flip_rows=%s", port_b_writes, flip_count ? flip_rows : "none"));
+
+    if (shift_from_row.size() > 0)
+      figure($sformatf("shifted_samples=%0d", shifted_samples));
 
     $display("tb_top: %s latency %0.2f cycles (%0.2f ns, spread %0.3f ns) matched %0d/%0d zero %0d/%0d ambiguous %0d skew %0.3f ns%s",
              case_name, latency_ref_ns / CORE_NS, latency_ref_ns, latency_max_ns - latency_min_ns,
