@@ -82,11 +82,11 @@ Verilator instruments procedural code only. Continuous assignments and
 instances carry no point, so seven files have none and are not in the
 total: ``dpd_pkg.sv``, ``control_pkg.sv``, ``link_receiver.sv``,
 ``oddrx2f_cell.sv``, ``tx_output.sv``, ``clocks.sv`` and ``ecp5_cells.sv``.
-A file with always or initial blocks
-and no point would be a unit that the testbench never elaborates, and the
-report fails on it. The safe levels that the top level drives on the ports
-of the units not built are continuous assignments as well, and those units
-have no RTL, so the figure covers the built design only.
+A file with always or initial blocks and no point would be a unit that the
+testbench never elaborates, and the report fails on it. The safe levels
+that the top level drives on the ports of the units not built are
+continuous assignments as well, and those units have no RTL, so the figure
+covers the built design only.
 
 The calibration run alone, 60 us of traffic without a fault, reaches
 90.8 %. The target is therefore met by bring-up traffic, and the figure
