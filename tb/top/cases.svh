@@ -460,7 +460,7 @@ task automatic case_reference_dropout;
 endtask
 
 task automatic case_dr1_relock;
-  int          relocks, reset_every, draw, resets, row, restarts;
+  int          relocks, reset_every, draw, completed, resets, row, restarts;
   int          arrivals[4] = '{0, 0, 0, 0};
   real         phase_ns, at_ns, phase_min = 0.0, phase_max = 0.0;
   bit          done;
@@ -475,8 +475,9 @@ task automatic case_dr1_relock;
   bring_up();
   run_whole_program();
 
-  row    = 200;
-  resets = 0;
+  row       = 200;
+  completed = 0;
+  resets    = 0;
   for (int k = 0; k < relocks; k++) begin
     draw     = $urandom_range(0, 1200);
     phase_ns = (draw - 600) / 100.0;
@@ -485,6 +486,7 @@ task automatic case_dr1_relock;
     if (phase_ns > phase_max) phase_max = phase_ns;
     relock(row, phase_ns, $sformatf("relock_%0d", k), done);
     if (!done) break;
+    completed++;
     read_arrival($sformatf("relock %0d phase %0.2f ns", k, phase_ns), 1'b0);
     arrivals[arrival_read]++;
     if (arrival_read == (calibrated_arrival() + 2) % 4)
@@ -505,7 +507,7 @@ task automatic case_dr1_relock;
   end
 
   figure($sformatf("relocks=%0d core_resets=%0d phase=%0.2f..%0.2fns wander=1.5ns arrivals=%0d/%0d/%0d/%0d last_row=%0d",
-                   relocks, resets, phase_min, phase_max, arrivals[0], arrivals[1], arrivals[2], arrivals[3],
+                   completed, resets, phase_min, phase_max, arrivals[0], arrivals[1], arrivals[2], arrivals[3],
                    link.last_row));
   read_word(REG_FAULTS, word);
   if (word[4])
