@@ -64,7 +64,6 @@ module correction_file #(
 
   assign copy_issue = copying & ~read;
   assign copy_write = copy_valid[2];
-  assign copy_busy  = copying | (|copy_valid);
 
   always_ff @(posedge clk) begin
     copy_stage <= {copy_stage[1:0], copy_address};
@@ -91,12 +90,15 @@ module correction_file #(
   // Shadow-bank writes
   // ------------------------------------------------------------------------
   // The registers sit beside the datapath that reads them, all over the
-  // die, so every field gets a registered write enable and the value is
-  // registered once. The long routes then start at flip-flops.
+  // die. A write is registered once here, then once in every antenna, which
+  // decodes its own field enables from that copy, so each long route runs
+  // from a flip-flop to a flip-flop. keep stops synthesis from merging the
+  // copies. A write takes effect four cycles after it is accepted, and
+  // copy_busy covers those cycles so a swap never starts ahead of a write.
   logic        shadow, store;
   logic [2:0]  antenna;
   logic [5:0]  offset;
-  logic [20:0] value, value_held;
+  logic [20:0] value;
 
   assign shadow  = ~active_bank;
   assign store   = write | copy_write;
@@ -104,29 +106,59 @@ module correction_file #(
   assign offset  = copy_write ? copy_stage[2][5:0] : address[5:0];
   assign value   = copy_write ? read_data[20:0] : data[20:0];
 
+  logic        write_store, write_shadow;
+  logic [2:0]  write_antenna;
+  logic [5:0]  write_offset;
+  logic [20:0] write_value;
+  logic [2:0]  write_pending;
+
+  always_ff @(posedge clk) begin
+    write_store   <= !rst && store;
+    write_shadow  <= shadow;
+    write_antenna <= antenna;
+    write_offset  <= offset;
+    write_value   <= value;
+    write_pending <= rst ? '0 : {write_pending[1:0], store};
+  end
+
+  assign copy_busy = copying | (|copy_valid) | store | (|write_pending);
+
   logic [1:0][7:0][7:0]            term_enable;
   logic [1:0][7:0][1:0]            envelope_enable;
   logic [1:0][7:0][NEIGHBOURS-1:0] index_enable, weight_i_enable, weight_q_enable;
+  logic [7:0][20:0]                value_held;
 
-  always_ff @(posedge clk) begin
-    value_held <= value;
-    for (int b = 0; b < 2; b++)
-      for (int a = 0; a < 8; a++) begin
+  for (genvar a = 0; a < 8; a++) begin : antenna_write
+    logic        local_store, local_shadow;
+    logic [5:0]  local_offset;
+    logic [20:0] local_value;
+
+    (* keep *) always_ff @(posedge clk) begin
+      local_store  <= !rst && write_store && write_antenna == 3'(a);
+      local_shadow <= write_shadow;
+      local_offset <= write_offset;
+      local_value  <= write_value;
+    end
+
+    always_ff @(posedge clk) begin
+      value_held[a] <= local_value;
+      for (int b = 0; b < 2; b++) begin
         for (int t = 0; t < 8; t++)
-          term_enable[b][a][t] <= !rst && store && shadow == 1'(b) && antenna == 3'(a)
-                                  && offset == 6'(control_pkg::OFFSET_TERM + t);
+          term_enable[b][a][t] <= !rst && local_store && local_shadow == 1'(b)
+                                  && local_offset == 6'(control_pkg::OFFSET_TERM + t);
         for (int source = 0; source < 2; source++)
-          envelope_enable[b][a][source] <= !rst && store && shadow == 1'(b) && antenna == 3'(a)
-                                           && offset == 6'(control_pkg::OFFSET_ENV_X + source);
+          envelope_enable[b][a][source] <= !rst && local_store && local_shadow == 1'(b)
+                                           && local_offset == 6'(control_pkg::OFFSET_ENV_X + source);
         for (int j = 0; j < NEIGHBOURS; j++) begin
-          index_enable[b][a][j]    <= !rst && store && shadow == 1'(b) && antenna == 3'(a)
-                                      && offset == 6'(control_pkg::OFFSET_NEIGHBOUR + j);
-          weight_i_enable[b][a][j] <= !rst && store && shadow == 1'(b) && antenna == 3'(a)
-                                      && offset == 6'(control_pkg::OFFSET_WEIGHT + 2 * j);
-          weight_q_enable[b][a][j] <= !rst && store && shadow == 1'(b) && antenna == 3'(a)
-                                      && offset == 6'(control_pkg::OFFSET_WEIGHT + 2 * j + 1);
+          index_enable[b][a][j]    <= !rst && local_store && local_shadow == 1'(b)
+                                      && local_offset == 6'(control_pkg::OFFSET_NEIGHBOUR + j);
+          weight_i_enable[b][a][j] <= !rst && local_store && local_shadow == 1'(b)
+                                      && local_offset == 6'(control_pkg::OFFSET_WEIGHT + 2 * j);
+          weight_q_enable[b][a][j] <= !rst && local_store && local_shadow == 1'(b)
+                                      && local_offset == 6'(control_pkg::OFFSET_WEIGHT + 2 * j + 1);
         end
       end
+    end
   end
 
   always_ff @(posedge clk)
@@ -134,21 +166,21 @@ module correction_file #(
       for (int a = 0; a < 8; a++) begin
         for (int t = 0; t < 8; t++)
           if (term_enable[b][a][t])
-            term_bank[b][a][t] <= value_held[6:0];
+            term_bank[b][a][t] <= value_held[a][6:0];
 
         for (int source = 0; source < 2; source++)
           if (envelope_enable[b][a][source]) begin
-            gain_bank[b][a][source]  <= value_held[15:0];
-            shift_bank[b][a][source] <= value_held[20:16];
+            gain_bank[b][a][source]  <= value_held[a][15:0];
+            shift_bank[b][a][source] <= value_held[a][20:16];
           end
 
         for (int j = 0; j < NEIGHBOURS; j++) begin
           if (index_enable[b][a][j])
-            index_bank[b][a][j] <= value_held[2:0];
+            index_bank[b][a][j] <= value_held[a][2:0];
           if (weight_i_enable[b][a][j])
-            weight_bank[b][a][j][35:18] <= value_held[17:0];
+            weight_bank[b][a][j][35:18] <= value_held[a][17:0];
           if (weight_q_enable[b][a][j])
-            weight_bank[b][a][j][17:0] <= value_held[17:0];
+            weight_bank[b][a][j][17:0] <= value_held[a][17:0];
         end
       end
 
@@ -185,9 +217,9 @@ module correction_file #(
   assign port_next = read ? read_address : copy_address;
 
   always_ff @(posedge clk) begin
-    mirror_write   <= !rst && store && field_mask(offset) != '0;
-    mirror_address <= {shadow, antenna, offset[4:0]};
-    mirror_value   <= value & field_mask(offset);
+    mirror_write   <= !rst && write_store && field_mask(write_offset) != '0;
+    mirror_address <= {write_shadow, write_antenna, write_offset[4:0]};
+    mirror_value   <= write_value & field_mask(write_offset);
     port_address   <= {active_bank, port_next[8:6], port_next[4:0]};
     port_valid     <= !port_next[5];
   end
