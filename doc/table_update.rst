@@ -41,8 +41,9 @@ Step    Side      Action
                   into the shadow bank, that is the bank of count + 1.
 2       host      Writes SWAP bit 0. From that bus cycle on, pending is set and every table,
                   correction or SWAP write is refused with FAULTS bit 9.
-3       bus       Waits until the loader write pipeline is empty and the acknowledge is low,
-                  then raises the request with the target count (count + 1).
+3       bus       Waits until the write pipelines of the loader and of the correction
+                  registers are empty and the acknowledge is low, then raises the request
+                  with the target count (count + 1).
 4       core      Sees the request through its synchronizer and arms. At the next released
                   frame start, or at the next sample slot while the link is not locked, it
                   tags samples with the new bank and sets its count to the target.
