@@ -186,31 +186,37 @@ Case                          Stimulus                                     Check
                               address (24'h10_0000).                       Section 3.1).
 ============================  ===========================================  ===============================================
 
-The latency fault at a lock (``core_port.sv`` 93-94) needs a case that
-moves the arrival by two core cycles from its calibration and checks
-ARRIVAL bit 8 and FAULTS bit 4 (specification Section 5.2). The stale acknowledge of ``table_loader.sv`` 147 needs
+The latency fault at a lock (``core_port.sv`` 93-94) is reached by the
+case ``latency_fault`` of a later commit (Section 5). The stale acknowledge of ``table_loader.sv`` 147 needs
 ``swap_stale_ack_after_core_reset`` to place its core reset so that the
 core's second acknowledge of the synchronize request is still high when the
 bus raises the swap request. Sweeping the reset release over the handshake
 in steps of one bus cycle would find that window.
 
-5. Later commit
-===============
+5. Later commits
+================
 
-The run was repeated at commit 57aa44e, whose RTL is that of 66b7c21
-(correction reads from a block-RAM mirror, one core reset copy per
-antenna). The 40 cases passed again, the run took 6 min 57 s, and the same
-55 lines stay uncovered. The table below compares the two runs.
+The run was repeated at two later commits. At 57aa44e the RTL is that of
+66b7c21 (correction reads from a block-RAM mirror, one core reset copy per
+antenna), and the testbench is unchanged. At 4f0f3a6 the testbench adds
+the cases ``latency_fault`` and ``arrival_one_cycle`` and runs
+``dr1_relock`` at 100 relocks and 10 core resets. All cases passed in both
+runs. The table below compares the three runs.
 
-=======  ==============================  =====  =====  =======
-Commit   Changed files                   Lines  Hit    Cover
-=======  ==============================  =====  =====  =======
-e1fc147                                  1,495  1,440  96.3 %
-57aa44e  correction_file, tx_datapath    1,500  1,445  96.3 %
-=======  ==============================  =====  =====  =======
+=======  =====  ==============  =====  =====  =======
+Commit   Cases  Run time        Lines  Hit    Cover
+=======  =====  ==============  =====  =====  =======
+e1fc147  40     7 min 9 s       1,495  1,440  96.3 %
+57aa44e  40     6 min 57 s      1,500  1,445  96.3 %
+4f0f3a6  42     8 min 46 s      1,500  1,447  96.5 %
+=======  =====  ==============  =====  =====  =======
 
-``tx_datapath.sv`` gained five instrumented lines, all hit, and
-``correction_file.sv`` stays at 82 of 82.
+At 57aa44e ``tx_datapath.sv`` gained five instrumented lines, all hit, and
+the same 55 lines stay uncovered. At 4f0f3a6 ``latency_fault`` reaches the
+latency fault at a lock (``core_port.sv`` 93-94), and 53 lines stay
+uncovered. ``dr1_relock`` took 292 s instrumented, inside the time-out
+that ``coverage.sh`` raises to 900 s (twice that for this case in
+``run.sh``).
 
 6. Not checked
 ==============
