@@ -97,7 +97,7 @@ mutants:
 # Release runs, outside CI
 # ---------------------------------------------------------------------------
 
-.PHONY: release accuracy
+.PHONY: release accuracy coverage
 release: synth
 	for seed in $(SEEDS); do $(MAKE) pnr SEED=$$seed > $(BUILD)/pnr-seed$$seed.log 2>&1 & done; \
 	  wait || true
@@ -107,5 +107,10 @@ release: synth
 
 accuracy:
 	$(PYTHON) -m model.accuracy --out runs/accuracy
+
+# Instrumented top-level testbench and RTL line coverage
+coverage:
+	tb/top/coverage.sh $(BUILD)/coverage
+	$(PYTHON) scripts/coverage_report.py $(BUILD)/coverage/merged.dat | tee $(BUILD)/coverage/report.txt
 
 -include mk/model.mk
