@@ -19,4 +19,4 @@ yosys -q -l "${out%.v}.log" -p "
   write_verilog -noattr $out
 "
 
-grep -c "^  [A-Z][A-Z0-9_]* " "$out" | sed 's/^/netlist: cell instances /'
+echo "netlist: $(grep -cE '^  [A-Z\\]' "$out") cell instances in $out"
