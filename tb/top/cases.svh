@@ -462,7 +462,7 @@ endtask
 task automatic case_dr1_relock;
   int          relocks, reset_every, draw, completed, resets, row, restarts;
   int          arrivals[4] = '{0, 0, 0, 0};
-  real         phase_ns, at_ns, phase_min = 0.0, phase_max = 0.0;
+  real         phase_ns, at_ns, phase_min = 1.0e9, phase_max = -1.0e9;
   bit          done;
   logic [31:0] word;
   if (!$value$plusargs("relocks=%d", relocks)) relocks = 100;
@@ -512,7 +512,11 @@ task automatic case_dr1_relock;
   read_word(REG_FAULTS, word);
   if (word[4])
     fail($sformatf("FAULTS reads %h after the relocks, latency fault set", word));
-  finish_rows();
+
+  // The stream is sized for the full depth, so the case ends after the
+  // last relock instead of at the end of the stream
+  wait_row(link.last_row + 100);
+  #2500.0;
   expect_transmitting();
 endtask
 
