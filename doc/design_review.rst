@@ -33,9 +33,11 @@ before the RTL was written.
      - high
      - Output grid phased to the reference and never restarted by a link
        event. Release on a stored point (replaced by DR-17).
-     - Testbench case ``dr1_relock`` (10 relocks at link phases of -4.7 to
-       +4.7 ns and 3 core resets, sample index at the DAC pins). The 100
-       relocks and 10 core resets that the finding asks for were not run.
+     - Testbench case ``dr1_relock`` (100 relocks at link phases within
+       +/-6 ns with 1.5 ns of wander, 10 core resets, latency of every
+       resume checked at the DAC pins), and ``latency_fault`` and
+       ``arrival_one_cycle`` (arrival moved by 1 and 2 core cycles either
+       way).
    * - DR-2
      - The swap flipped all banks when the frame start left the elastic
        buffer, so about 22 output samples of the old frame used new tables
