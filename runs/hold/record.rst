@@ -147,7 +147,37 @@ arrivals) and their edited copies, and places and routes the three designs
 check, one that ignores the hold count and one that accepts equal min and
 max arrivals.
 
-5. Not checked
+5. Full-device run
+==================
+
+The tile at commit 0f1c4f8 (its RTL is that of commit 5381248) was
+synthesized with ``make synth`` and placed and routed with ``flow/pnr.sh``
+on seed 1. The run repeated full run 3 seed 1 exactly (29,691 LUT4, router1
+time 2772.60 s, the same clock figures), and nextpnr printed no hold line
+and no clock-to-clock delay. The check was then run with the arguments that
+the release flow needs, and it gave the rows below in 1.3 s.
+
+.. code-block:: text
+
+   clock                    target MHz  Fmax MHz  setup  hold  result
+   clk_core                     122.88    128.34   PASS     0  pass
+   clk_link                     122.88    176.87   PASS     0  pass
+   clk_dacb                     122.88    179.34   PASS     0  pass
+   adc_clk                       61.44    768.64   PASS     0  pass
+   clk_obs                       61.44    768.64   PASS     0  pass
+   clk_bus                      125.00    122.44   FAIL     0  fail
+
+   hold violations after routing: 0
+   min arrivals in the report: 107700 endpoints, 107595 clocked ones below their max
+   FAIL clk_bus misses setup, 122.44 MHz at 125.00 MHz
+
+The five clocks without paths (ref_clk_p, bb_clk_p, osc_25m and both edge
+clocks) were listed with ``--no-paths`` and are left out above. The
+earliest min arrival at a same-clock endpoint was 0.413 ns (a flip-flop
+into an EBR address), so in nextpnr's model no hold slack of the tile is
+below 0.09 ns, the margin left by the largest hold time.
+
+6. Not checked
 ==============
 
 The following items are not covered by nextpnr's hold analysis or by this
@@ -162,6 +192,3 @@ check.
   routing delays and a fast corner.
 * Clocks made in fabric logic, whose delay nextpnr counts with the wrong
   sign (Section 2). The tile has none.
-* The check has not been run on a complete full-device log with its
-  report, because none was at hand. The log of full run 3 was read before
-  it was removed, and its lines are typed into the test excerpts.
