@@ -13,8 +13,14 @@ never a pass.
 import argparse
 import json
 import re
+import subprocess
 import sys
 from pathlib import Path
+
+TIMING_CHECK = Path(__file__).resolve().parent / "timing_check.py"
+TIMING_OPTIONS = ["--no-paths", "ref_clk_p", "--no-paths", "bb_clk_p", "--no-paths", "osc_25m",
+                  "--no-paths", "clk_tx_edge_left", "--no-paths", "clk_tx_edge_right",
+                  "--alias", "adc_clk=clk_obs"]
 
 # Clocks of the LPF, each with its target in MHz
 CLOCKS = {
@@ -110,6 +116,15 @@ def main():
             failures.append(f"seed {seed}: routing did not complete")
         if data["hold_violations"]:
             failures.append(f"seed {seed}: {data['hold_violations']} hold violations")
+
+        # The setup and hold verdict of each seed also comes from the timing check.
+        folder = Path(args.pnr_dir) / f"seed{seed}"
+        check = subprocess.run([sys.executable, str(TIMING_CHECK), str(folder / "pnr.log"),
+                                str(folder / "report.json"), *TIMING_OPTIONS],
+                               capture_output=True, text=True)
+        if check.returncode != 0:
+            reason = (check.stderr or check.stdout).strip().splitlines()
+            failures.append(f"seed {seed}: timing check failed ({reason[-1] if reason else 'no output'})")
 
     print("\nUtilization (used / available)")
     first = next(iter(seeds.values()))["utilization"]
