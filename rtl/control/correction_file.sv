@@ -95,6 +95,9 @@ module correction_file #(
   // from a flip-flop to a flip-flop. keep stops synthesis from merging the
   // copies. A write takes effect four cycles after it is accepted, and
   // copy_busy covers those cycles so a swap never starts ahead of a write.
+  // The bus reset stops a write only at the port, because its net would
+  // span the die as well. A write accepted just before a reset still lands,
+  // and the copy that follows every bus reset overwrites the shadow bank.
   logic        shadow, store;
   logic [2:0]  antenna;
   logic [5:0]  offset;
@@ -123,18 +126,27 @@ module correction_file #(
 
   assign copy_busy = copying | (|copy_valid) | store | (|write_pending);
 
-  logic [1:0][7:0][7:0]            term_enable;
-  logic [1:0][7:0][1:0]            envelope_enable;
-  logic [1:0][7:0][NEIGHBOURS-1:0] index_enable, weight_i_enable, weight_q_enable;
+  // The stages past the port have no reset, so they start cleared at
+  // configuration.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0][7:0][7:0]            term_enable     = '0;
+  logic [1:0][7:0][1:0]            envelope_enable = '0;
+  logic [1:0][7:0][NEIGHBOURS-1:0] index_enable    = '0;
+  logic [1:0][7:0][NEIGHBOURS-1:0] weight_i_enable = '0;
+  logic [1:0][7:0][NEIGHBOURS-1:0] weight_q_enable = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [7:0][20:0]                value_held;
 
   for (genvar a = 0; a < 8; a++) begin : antenna_write
-    logic        local_store, local_shadow;
+    /* verilator lint_off PROCASSINIT */
+    logic        local_store = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic        local_shadow;
     logic [5:0]  local_offset;
     logic [20:0] local_value;
 
     (* keep *) always_ff @(posedge clk) begin
-      local_store  <= !rst && write_store && write_antenna == 3'(a);
+      local_store  <= write_store && write_antenna == 3'(a);
       local_shadow <= write_shadow;
       local_offset <= write_offset;
       local_value  <= write_value;
@@ -144,17 +156,17 @@ module correction_file #(
       value_held[a] <= local_value;
       for (int b = 0; b < 2; b++) begin
         for (int t = 0; t < 8; t++)
-          term_enable[b][a][t] <= !rst && local_store && local_shadow == 1'(b)
+          term_enable[b][a][t] <= local_store && local_shadow == 1'(b)
                                   && local_offset == 6'(control_pkg::OFFSET_TERM + t);
         for (int source = 0; source < 2; source++)
-          envelope_enable[b][a][source] <= !rst && local_store && local_shadow == 1'(b)
+          envelope_enable[b][a][source] <= local_store && local_shadow == 1'(b)
                                            && local_offset == 6'(control_pkg::OFFSET_ENV_X + source);
         for (int j = 0; j < NEIGHBOURS; j++) begin
-          index_enable[b][a][j]    <= !rst && local_store && local_shadow == 1'(b)
+          index_enable[b][a][j]    <= local_store && local_shadow == 1'(b)
                                       && local_offset == 6'(control_pkg::OFFSET_NEIGHBOUR + j);
-          weight_i_enable[b][a][j] <= !rst && local_store && local_shadow == 1'(b)
+          weight_i_enable[b][a][j] <= local_store && local_shadow == 1'(b)
                                       && local_offset == 6'(control_pkg::OFFSET_WEIGHT + 2 * j);
-          weight_q_enable[b][a][j] <= !rst && local_store && local_shadow == 1'(b)
+          weight_q_enable[b][a][j] <= local_store && local_shadow == 1'(b)
                                       && local_offset == 6'(control_pkg::OFFSET_WEIGHT + 2 * j + 1);
         end
       end
