@@ -100,8 +100,11 @@ the same edge (STATUS bit 7).
 -------------------
 
 Every crossing between clock domains is listed below with its synchronizer
-and the bound on its routed delay. The bound is checked on the routed
-design by the delay report of the full-device run.
+and the bound on its routed delay. The Gray-coded pointers of the elastic
+buffer and of the DAC B FIFO cross in both directions under the same bound.
+The bound is checked on the routed design by the seed summary of the
+full-device run, which takes the worst path of each crossing from the
+nextpnr log.
 
 ===========================  ============================  =======================================  =====================
 From / to                    Content                       Synchronizer                             Routed delay bound

@@ -30,7 +30,9 @@ if [ "$mode" = pack-check ]; then
 fi
 
 # The floorplan script pins the antenna units to die halves before placement.
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+# router1 has stalled on some seeds with a hundred arcs left, so a seed that
+# has not finished in 100 minutes is stopped and counts as failed.
+timeout "${PNR_TIMEOUT:-6000}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$lpf" --textcfg "$out/$top.config" \
   --seed "$seed" --placer static \
   --pre-place flow/floorplan.py \
@@ -44,5 +46,6 @@ python3 "$(dirname "$0")/../scripts/timing_check.py" "$out/pnr.log" "$out/report
   --no-paths clk_tx_edge_left --no-paths clk_tx_edge_right \
   --alias adc_clk=clk_obs && check=0 || check=$?
 
+[ "$rc" -ne 124 ] || { echo "pnr: seed $seed stopped after ${PNR_TIMEOUT:-6000} s, see $out/pnr.log" >&2; exit "$rc"; }
 [ "$rc" -eq 0 ] || { echo "pnr: nextpnr exit $rc, see $out/pnr.log" >&2; exit "$rc"; }
 exit "$check"

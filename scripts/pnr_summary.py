@@ -6,8 +6,8 @@
 must meet every clock.
 
 Each seed folder must hold pnr.log and report.json from flow/pnr.sh.  A
-missing file, a clock without a figure or an unparsed report is an error,
-never a pass.
+seed without them (a route that was stopped) fails, and a clock without a
+figure or an unparsed report is an error, never a pass.
 """
 
 import argparse
@@ -50,6 +50,19 @@ NO_FABRIC_PATHS = {"clk_tx_edge_left", "clk_tx_edge_right"}
 # clk_obs is the ADC clock pin itself, so nextpnr names its global after the pad.
 CLOCK_ALIASES = {"adc_clk$TRELLIS_IO_IN": "clk_obs"}
 
+# Routed delay bounds of the crossings, ns (specification Section 3). The
+# worst clk_bus to clk_core path is the static shadow-register read, bounded
+# at three core cycles; the handshake paths of that crossing are shorter.
+CROSSING_BOUNDS = {
+    ("clk_link", "clk_core"): 8.1, ("clk_core", "clk_link"): 8.1,
+    ("clk_core", "clk_dacb"): 8.1, ("clk_dacb", "clk_core"): 8.1,
+    ("clk_bus", "clk_core"): 24.4, ("clk_bus", "clk_link"): 8.0,
+    ("clk_core", "clk_bus"): 8.0, ("clk_link", "clk_bus"): 8.0,
+    ("clk_obs", "clk_bus"): 8.0,
+}
+CROSSING = re.compile(r"Critical path report for cross-domain path '([^']+)' -> '([^']+)':")
+PATH_TOTAL = re.compile(r"([0-9.]+) ns logic, ([0-9.]+) ns routing")
+
 MAX_FREQUENCY = re.compile(r"Max frequency for clock\s+'(?:\$glbnet\$)?([^']+)': ([0-9.]+) MHz "
                            r"\((PASS|FAIL) at ([0-9.]+) MHz\)")
 HOLD_VIOLATIONS = re.compile(r"(\d+) Hold/min time violations")
@@ -60,7 +73,7 @@ def read_seed(folder):
     report_path = folder / "report.json"
     for path in (log_path, report_path):
         if not path.is_file():
-            raise SystemExit(f"pnr_summary: {path} missing")
+            return None
     log = log_path.read_text(errors="replace")
     report = json.loads(report_path.read_text())
 
@@ -71,9 +84,24 @@ def read_seed(folder):
     if not clocks:
         raise SystemExit(f"pnr_summary: no clock figures in {log_path}")
 
+    # Worst routed path of every crossing between two clocks
+    crossings = {}
+    current = None
+    for line in log.splitlines():
+        match = CROSSING.search(line)
+        if match:
+            ends = [CLOCK_ALIASES.get(end.split("$glbnet$")[-1], end.split("$glbnet$")[-1])
+                    for end in (match.group(1), match.group(2))]
+            current = None if "<async>" in ends else tuple(end.split()[-1] for end in ends)
+            continue
+        match = PATH_TOTAL.search(line)
+        if match and current is not None:
+            crossings[current] = float(match.group(1)) + float(match.group(2))
+            current = None
+
     holds = [int(count) for count in HOLD_VIOLATIONS.findall(log)]
     routed = "Routing complete" in log or "Router2 time" in log or "routing complete" in log.lower()
-    return {"clocks": clocks, "utilization": report.get("utilization", {}),
+    return {"clocks": clocks, "crossings": crossings, "utilization": report.get("utilization", {}),
             "hold_violations": holds[-1] if holds else 0, "routed": routed}
 
 
@@ -86,10 +114,18 @@ def main():
     failures = []
     seeds = {}
     for seed in args.seeds:
-        seeds[seed] = read_seed(Path(args.pnr_dir) / f"seed{seed}")
+        data = read_seed(Path(args.pnr_dir) / f"seed{seed}")
+        if data is None:
+            failures.append(f"seed {seed}: no routed result (log or report missing)")
+        else:
+            seeds[seed] = data
+    if not seeds:
+        for failure in failures:
+            print(f"FAIL {failure}")
+        return 1
 
     print("Clock figures (MHz, achieved / target)")
-    print(f"{'clock':20s}" + "".join(f"  seed {seed:>4s}" for seed in args.seeds))
+    print(f"{'clock':20s}" + "".join(f"  seed {seed:>4s}" for seed in seeds))
     for clock, target in CLOCKS.items():
         row = f"{clock:20s}"
         for seed, data in seeds.items():
@@ -125,6 +161,20 @@ def main():
         if check.returncode != 0:
             reason = (check.stderr or check.stdout).strip().splitlines()
             failures.append(f"seed {seed}: timing check failed ({reason[-1] if reason else 'no output'})")
+
+    print("\nWorst routed path of each crossing (ns, bound)")
+    for seed, data in seeds.items():
+        if not data["crossings"]:
+            failures.append(f"seed {seed}: no crossing paths in the log")
+        for (source, destination), delay in sorted(data["crossings"].items()):
+            bound = CROSSING_BOUNDS.get((source, destination))
+            print(f"seed {seed:>4s}  {source:>9s} to {destination:9s} {delay:6.2f}  "
+                  f"{'unlisted' if bound is None else f'{bound:.1f}'}")
+            if bound is None:
+                failures.append(f"seed {seed}: crossing {source} to {destination} is not listed")
+            elif delay > bound:
+                failures.append(f"seed {seed}: crossing {source} to {destination} {delay:.2f} ns "
+                                f"exceeds {bound:.1f} ns")
 
     print("\nUtilization (used / available)")
     first = next(iter(seeds.values()))["utilization"]
