@@ -227,6 +227,12 @@ task automatic shift_release(input int cycles);
   shift_by_ns.push_back(negative == "latency_shift" ? 0.0 : cycles * CORE_NS);
 endtask
 
+// Link faults at the end of the stream would set FAULTS bits of their own
+task automatic expect_stream_running(input string what);
+  if (link.last_row >= rows - 1)
+    fail($sformatf("%s: the link stream ended before the check", what));
+endtask
+
 task automatic expect_no_timeout(input string what);
   logic [31:0] word;
   read_word(REG_FAULTS, word);
@@ -1123,6 +1129,478 @@ task automatic case_swap_link_down;
 endtask
 
 // ---------------------------------------------------------------------------
+// Error paths
+// ---------------------------------------------------------------------------
+real core_stop_ns = 0.0, core_return_ns = 0.0, core_lock_fall_ns = -1.0;
+bit  core_stopped = 1'b0;
+
+always @(negedge dut.u_clocks.core_pll_locked) core_lock_fall_ns = $realtime;
+
+// The core PLL output is held low between two of its edges for whole
+// reference periods, so the dividers and the output grid keep their phase.
+// LOCK stays high because the PLL model watches only the reference input.
+task automatic hold_core_clock(input int periods);
+  @(posedge ref_clk);
+  #3.0;
+  if (dut.u_clocks.core_pll_clkop !== 1'b0)
+    fail("core PLL output is not low where the stop starts");
+  force dut.u_clocks.core_pll_clkop = 1'b0;
+  core_stop_ns = $realtime;
+  core_stopped = 1'b1;
+  repeat (periods) @(posedge ref_clk);
+  #3.0;
+  release dut.u_clocks.core_pll_clkop;
+  core_return_ns = $realtime;
+  core_stopped   = 1'b0;
+endtask
+
+// A value that differs from the calibrated point and from zero
+function automatic int other_release_point;
+  return release_point == 3 ? 1 : 3;
+endfunction
+
+// Three accesses with a FAULTS read after each take about 8 us, so the
+// stop is longer than the time-out by far
+localparam int CORE_STOP_PERIODS = 320;
+
+task automatic case_core_clock_stop;
+  logic [31:0] arrival, word;
+  logic [31:0] words[$];
+  real         after_ns;
+  bring_up();
+  run_whole_program();
+  wait_row(400);
+  read_word(REG_ARRIVAL, arrival);
+  clear_faults();
+  figure($sformatf("arrival_before=%h", arrival));
+
+  if (negative == "stopped_core")
+    read_word(REG_ARRIVAL, word);
+  fork
+    hold_core_clock(CORE_STOP_PERIODS);
+  join_none
+  wait (core_stopped);
+  unchecked_from_ns  = core_stop_ns;
+  unchecked_until_ns = 1.0e12;
+  add_event("core_clock_stop", core_stop_ns, 0.0, -1);
+
+  // Past the 64 bus cycles of a handshake already in flight
+  #600.0;
+  if (negative != "stopped_core")
+    read_word(REG_ARRIVAL, word);
+  if (word !== 32'h0)
+    fail($sformatf("ARRIVAL reads %h with the core clock stopped", word));
+  expect_register(REG_FAULTS, 32'h100, 32'h100, "FAULTS time-out bit after a read of the stopped core");
+
+  write_word(REG_FAULTS, 32'h100);
+  write_word(REG_RELEASE_POINT, other_release_point());
+  expect_register(REG_FAULTS, 32'h100, 32'h100, "FAULTS time-out bit after a write to the stopped core");
+
+  write_word(REG_FAULTS, 32'h100);
+  qspi_read(REG_RELEASE_POINT, 2, words);
+  figure($sformatf("burst_during_stop=%h,%h", words[0], words[1]));
+  if (words[1] !== 32'h0)
+    fail($sformatf("ARRIVAL reads %h in a burst with the core clock stopped", words[1]));
+  if (words[0][1:0] == 2'(other_release_point()))
+    fail($sformatf("RELEASE_POINT reads %h during the stop, the value of the write", words[0]));
+  expect_register(REG_FAULTS, 32'h100, 32'h100, "FAULTS time-out bit after a burst from the stopped core");
+  if (!core_stopped)
+    fail("the accesses ran past the end of the core clock stop");
+
+  // The first access after the return is served
+  wait (!core_stopped);
+  after_ns = $realtime;
+  read_word(REG_RELEASE_POINT, word);
+  if (word !== 32'(release_point))
+    fail($sformatf("RELEASE_POINT reads %h after the stop, expected the old %0d", word, release_point));
+  read_word(REG_ARRIVAL, word);
+  if (word !== arrival)
+    fail($sformatf("ARRIVAL reads %h after the stop, %h before it", word, arrival));
+  write_word(REG_FAULTS, 32'h100);
+  write_word(REG_RELEASE_POINT, release_point);
+  expect_no_timeout("accesses after the core clock returned");
+  figure($sformatf("core_stop_ns=%0.0f first_access_after_ns=%0.1f", core_return_ns - core_stop_ns,
+                   after_ns - core_return_ns));
+  if (core_lock_fall_ns >= core_stop_ns)
+    fail("core PLL LOCK fell during the clock stop");
+
+  // A DAC sample can hold bits from both sides of the return
+  unchecked_until_ns = core_return_ns + 100.0;
+  finish_rows();
+endtask
+
+task automatic case_release_point_at_reset;
+  logic [31:0] word;
+  real         missing_ns, held_ns;
+  bring_up();
+  run_whole_program();
+  wait_row(400);
+  if (negative == "reset_write")
+    write_word(REG_RELEASE_POINT, other_release_point());
+
+  // Reference dropout holds the core in reset
+  @(posedge ref_clk);
+  ref_running = 1'b0;
+  missing_ns  = ref_last_edge_ns + 2.0 * REF_HALF_NS;
+  add_event("lock_loss", missing_ns, 1000.0, AFTER_RESTART);
+  wait (`CORE_RST === 1'b1);
+  held_ns = $realtime;
+  #300.0;
+  clear_faults();
+  if (negative != "reset_write")
+    write_word(REG_RELEASE_POINT, other_release_point());
+  read_word(REG_FAULTS, word);
+  figure($sformatf("faults_after_write=%h", word));
+  if (!word[8])
+    fail($sformatf("FAULTS reads %h after a RELEASE_POINT write to the core in reset, time-out clear", word));
+  if (`CORE_RST !== 1'b1)
+    fail("core left reset before the write had ended");
+
+  if ($realtime < held_ns + 10000.0)
+    #(held_ns + 10000.0 - $realtime);
+  ref_running = 1'b1;
+  wait (`CORE_RST === 1'b0);
+  read_word(REG_RELEASE_POINT, word);
+  if (word !== 32'(release_point))
+    fail($sformatf("RELEASE_POINT reads %h after the reset, expected the old %0d", word, release_point));
+  finish_rows();
+  expect_transmitting();
+endtask
+
+function automatic int delay_tap(input int lane);
+  case (lane)
+    0:       return int'(dut.u_link_receiver.lane[0].delay.tap);
+    1:       return int'(dut.u_link_receiver.lane[1].delay.tap);
+    2:       return int'(dut.u_link_receiver.lane[2].delay.tap);
+    3:       return int'(dut.u_link_receiver.lane[3].delay.tap);
+    4:       return int'(dut.u_link_receiver.lane[4].delay.tap);
+    5:       return int'(dut.u_link_receiver.lane[5].delay.tap);
+    6:       return int'(dut.u_link_receiver.lane[6].delay.tap);
+    7:       return int'(dut.u_link_receiver.lane[7].delay.tap);
+    default: return int'(dut.u_link_receiver.lane[8].delay.tap);
+  endcase
+endfunction
+
+// Writes all nine delays, waits for every DELAYF to reach its tap and
+// reads them back
+task automatic set_lane_delays(input int taps[9], input string what);
+  logic [31:0] words[$];
+  real         written_ns;
+  bit          reached;
+  for (int lane = 0; lane < 9; lane++)
+    words.push_back(32'(taps[lane]));
+  qspi_write(REG_LANE_DELAY, words);
+  written_ns = $realtime;
+  do begin
+    #100.0;
+    reached = 1'b1;
+    for (int lane = 0; lane < 9; lane++)
+      if (delay_tap(lane) != taps[lane] + int'(negative == "lane_tap"))
+        reached = 1'b0;
+  end while (!reached && $realtime < written_ns + 20000.0);
+  figure($sformatf("%s_taps_ns=%0.0f", what, $realtime - written_ns));
+  if (!reached)
+    for (int lane = 0; lane < 9; lane++)
+      if (delay_tap(lane) != taps[lane])
+        fail($sformatf("%s: DELAYF of lane %0d at tap %0d 20 us after the write of %0d", what, lane,
+                       delay_tap(lane), taps[lane]));
+  qspi_read(REG_LANE_DELAY, 9, words);
+  for (int lane = 0; lane < 9; lane++)
+    if (words[lane] !== 32'(taps[lane]))
+      fail($sformatf("%s: LANE_DELAY[%0d] reads %h, written %0d", what, lane, words[lane], taps[lane]));
+endtask
+
+task automatic case_lane_delay;
+  int taps[9] = '{3, 7, 11, 15, 19, 2, 6, 10, 14};
+  int zero[9] = '{0, 0, 0, 0, 0, 0, 0, 0, 0};
+  bring_up();
+  run_whole_program();
+  wait_row(300);
+  clear_faults();
+  set_lane_delays(taps, "set");
+  expect_register(REG_STATUS, 32'h14, 32'h4, "STATUS locked and unmuted after the delay change");
+
+  // Bits above the field read zero
+  write_word(REG_LANE_DELAY + 4, 32'hFFFF_FF80 | 32'(taps[4]));
+  expect_register(REG_LANE_DELAY + 4, 32'hFFFF_FFFF, taps[4], "LANE_DELAY[4] written with its upper bits set");
+
+  wait_row(600);
+  set_lane_delays(zero, "clear");
+  expect_register(REG_FAULTS, 32'hF, 32'h0, "FAULTS link bits after the delay changes");
+  expect_stream_running("FAULTS after the delay changes");
+  expect_locked_near_end("STATUS link locked after the delay changes");
+  finish_rows();
+  expect_transmitting();
+endtask
+
+// Four bad words in the frame that starts at row 256, the fourth drops the
+// lock, and the link locks again on the second frame start after it
+task automatic case_four_crc_errors;
+  int          bad[4] = '{290, 296, 302, 308};
+  int          resume;
+  logic [31:0] word;
+  bring_up();
+  run_whole_program();
+  clear_faults();
+  for (int k = 0; k < 3; k++)
+    crc_error_at(bad[k]);
+  if (negative != "fourth_crc")
+    link.crc_flip[bad[3]] = 1'b1;
+  taint_rows.push_back(bad[3]);
+  resume = relock_resume(bad[3] + 1);
+  wait_row(bad[3]);
+  add_event("fourth_crc", link.row_end_ns[bad[3]], 400.0, resume);
+
+  wait_row(bad[3] + 2);
+  read_word(REG_STATUS, word);
+  figure($sformatf("status_after_fourth=%h", word));
+  if (word[2] || !word[4])
+    fail($sformatf("STATUS reads %h after the fourth CRC error of a frame, link locked or not muted", word));
+  if (link.last_row >= resume - 64 - 1)
+    fail("STATUS was read after the relock");
+
+  expect_locked_near_end("STATUS link locked after the relock");
+  finish_rows();
+  read_word(REG_CRC_ERRORS, word);
+  figure($sformatf("crc_errors=%0d", word[15:0]));
+  if (word[15:0] != 16'd4)
+    fail($sformatf("CRC_ERRORS reads %0d after four bad words", word[15:0]));
+  expect_register(REG_FAULTS, 32'h1, 32'h1, "FAULTS CRC error bit");
+  expect_transmitting();
+endtask
+
+// FRAME_LENGTH 16 samples short of the frames the link sends
+task automatic case_frame_length_short;
+  logic [31:0] word;
+  real         corrected_ns;
+  int          first_start, resume_row, early;
+  frame_length_setting = negative == "frame_length" ? frame_length : frame_length - 16;
+  bring_up(1'b1, 1'b0);
+  run_whole_program();
+  for (int k = 0; k < 2; k++) begin
+    wait_row(200 + 60 * k);
+    read_word(REG_STATUS, word);
+    if (word[2] || !word[4])
+      fail($sformatf("STATUS reads %h with FRAME_LENGTH %0d, link locked or not muted", word,
+                     frame_length_setting));
+  end
+
+  wait_row(300);
+  write_word(REG_FRAME_LENGTH, frame_length);
+  corrected_ns = $realtime;
+  first_start  = next_frame_start(link.last_row + 1);
+  add_event("frame_length", corrected_ns, 0.0, -1);
+  wait_row(first_start + 2 * frame_length + 64 + 16);
+  expect_register(REG_STATUS, 32'h14, 32'h4, "STATUS after FRAME_LENGTH was corrected");
+  finish_rows();
+
+  // No sample before the correction, and the first one on a lock row plus 64
+  early = 0;
+  resume_row = -1;
+  foreach (log_index[k])
+    if (log_index[k] >= 0) begin
+      if (log_ns[k] < corrected_ns)
+        early++;
+      else if (resume_row < 0)
+        resume_row = release_row + log_index[k] / 2;
+    end
+  figure($sformatf("first_frame_start=%0d resume_row=%0d", first_start, resume_row));
+  if (early > 0)
+    fail($sformatf("%0d samples transmitted before FRAME_LENGTH was corrected", early));
+  if (resume_row != first_start + 64 && resume_row != first_start + frame_length + 64)
+    fail($sformatf("first sample of row %0d, expected a lock at frame start %0d or %0d plus 64", resume_row,
+                   first_start, first_start + frame_length));
+  expect_transmitting();
+endtask
+
+// A false mark on the word after a lock word, then a clock stop right after
+// the next lock word. Both hit the 12 to 15 cycles between the arrival and
+// the release.
+task automatic case_fault_before_release;
+  int          lock_row, before_lock;
+  logic [31:0] word;
+  bring_up();
+  run_whole_program();
+  wait_row(release_row + 64 + 16);
+  clear_faults();
+
+  // False mark
+  stop_link_at(300, 30, 0.0, "stop_1");
+  lock_row = next_frame_start(link.restart_row) + frame_length;
+  if (negative != "mark_after_lock")
+    link.mark_valid[lock_row + 1] = 1'b1;
+  wait_row(lock_row + 1);
+  add_event("mark_after_lock", link.row_end_ns[lock_row + 1], 400.0, relock_resume(lock_row + 2));
+  wait_row(relock_resume(lock_row + 2) + 16);
+  read_word(REG_FAULTS, word);
+  figure($sformatf("mark_lock_row=%0d faults=%h", lock_row, word));
+  if (!word[2])
+    fail($sformatf("FAULTS reads %h after a false mark next to the lock word, mark fault clear", word));
+  clear_faults();
+
+  // Clock stop after the lock word. The stop takes effect one row after
+  // the row that stop_clock is called on.
+  stop_link_at(link.last_row + 40, 30, 0.0, "stop_2");
+  lock_row    = next_frame_start(link.restart_row) + frame_length;
+  before_lock = lock_row - 1;
+  wait_row(before_lock);
+  link.stop_clock(30, 0.0);
+  wait_restart(lock_row);
+  if (!link.row_sent[lock_row] || link.row_sent[lock_row + 1])
+    fail($sformatf("stop not placed after lock row %0d", lock_row));
+  add_event("stop_after_lock", link.first_lost_ns, 400.0, relock_resume(link.restart_row));
+  wait_row(relock_resume(link.restart_row) + 16);
+  read_word(REG_FAULTS, word);
+  figure($sformatf("stop_lock_row=%0d faults=%h", lock_row, word));
+  if (!word[1])
+    fail($sformatf("FAULTS reads %h after a clock stop next to the lock word, word missing clear", word));
+  finish_rows();
+  expect_transmitting();
+endtask
+
+task automatic case_adc_clock_stop;
+  logic [31:0] word;
+  real         stop_ns, fell_ns = -1.0, returned_ns = -1.0, deadline_ns;
+  bring_up();
+  run_whole_program();
+  wait_row(300);
+  expect_register(REG_STATUS, 32'h200, 32'h200, "STATUS ADC clock bit before the stop");
+
+  adc_running = negative == "adc_stop";
+  stop_ns = $realtime;
+  while ($realtime < stop_ns + 6000.0) begin
+    read_word(REG_STATUS, word);
+    if (!word[9] && fell_ns < 0.0)
+      fell_ns = $realtime;
+    if (!word[2] || word[4])
+      fail($sformatf("STATUS reads %h with the ADC clock stopped, link not locked or muted", word));
+  end
+  adc_running = 1'b1;
+
+  deadline_ns = $realtime + 10000.0;
+  do begin
+    read_word(REG_STATUS, word);
+    if (word[9]) returned_ns = $realtime;
+  end while (returned_ns < 0.0 && $realtime < deadline_ns);
+  figure($sformatf("adc_bit_clear_after_ns=%0.0f adc_bit_set_after_ns=%0.0f", fell_ns - stop_ns,
+                   returned_ns - stop_ns - 6000.0));
+  if (fell_ns < 0.0)
+    fail("STATUS bit 9 never read clear during a 6 us ADC clock stop");
+  if (returned_ns < 0.0)
+    fail("STATUS bit 9 not set again within 10 us of the ADC clock returning");
+  if (txen_fall_ns[0] > 0.0 || txen_fall_ns[1] > 0.0)
+    fail("transmit enable fell during the ADC clock stop");
+  finish_rows();
+  expect_transmitting();
+endtask
+
+// The port must leave qspi_io undriven during a command it does not know
+int  drive_errors = 0;
+bit  watch_drive  = 1'b0;
+
+always @(posedge qspi_sclk)
+  if (watch_drive && dut.qspi_io_oe)
+    drive_errors++;
+
+task automatic case_qspi_unknown_command;
+  logic [31:0] word, value;
+  bring_up();
+  run_whole_program();
+  wait_row(300);
+  clear_faults();
+
+  // 8'h9F followed by the address and data of a RELEASE_POINT write
+  value = 32'(other_release_point());
+  watch_drive = 1'b1;
+  select();
+  send_header(negative == "unknown_command" ? 8'h02 : 8'h9F, REG_RELEASE_POINT);
+  for (int k = 7; k >= 0; k--)
+    clock_nibble(value[4*k +: 4]);
+  deselect();
+
+  // 8'h03 with the lines released, as a host would for a read
+  select();
+  send_header(8'h03, REG_ID);
+  host_oe = 1'b0;
+  for (int k = 0; k < 10; k++)
+    clock_nibble(4'h0);
+  deselect();
+  watch_drive = 1'b0;
+
+  expect_register(REG_ID, 32'hFFFF_FFFF, 32'h43445044, "ID after unknown commands");
+  expect_register(REG_RELEASE_POINT, 32'hFFFF_FFFF, release_point, "RELEASE_POINT after an unknown command");
+  read_word(REG_FAULTS, word);
+  expect_stream_running("FAULTS after unknown commands");
+  figure($sformatf("faults=%h drive_errors=%0d", word, drive_errors));
+  if (word !== 32'h0)
+    fail($sformatf("FAULTS reads %h after unknown commands", word));
+  if (drive_errors > 0)
+    fail($sformatf("qspi_io driven on %0d clocks of an unknown command", drive_errors));
+  finish_rows();
+endtask
+
+// A write to FRAME_LENGTH that starts under the board reset and ends after it
+task automatic case_qspi_select_in_reset;
+  logic [31:0] word, value;
+  bit          in_reset;
+  value = 32'h0000_0030;
+  rst_n = 1'b0;
+  #2500.0;
+  if (negative == "select_in_reset") begin
+    rst_n = 1'b1;
+    #1000.0;
+  end
+  select();
+  in_reset = `BUS_RST === 1'b1;
+  send_header(8'h02, REG_FRAME_LENGTH);
+  clock_nibble(value[31:28]);
+  rst_n = 1'b1;
+  for (int k = 6; k >= 0; k--)
+    clock_nibble(value[4*k +: 4]);
+  figure($sformatf("bus_released_before_end_ns=%0.1f", $realtime - bus_release_ns));
+  deselect();
+  if (!in_reset || `BUS_RST !== 1'b0)
+    fail("the write did not start in the bus reset and end after it");
+  #1000.0;
+  expect_register(REG_ID, 32'hFFFF_FFFF, 32'h43445044, "ID after a select in reset");
+  expect_register(REG_FRAME_LENGTH, 32'hFFFF_FFFF, 32'd15360, "FRAME_LENGTH after a write started in reset");
+
+  bring_up();
+  run_whole_program();
+  finish_rows();
+  expect_transmitting();
+endtask
+
+task automatic case_unmapped_reads;
+  logic [23:0] addresses[$] = '{24'h00000D, 24'h00000E, 24'h00000F, 24'h000019, 24'h00001F, 24'h000029,
+                                24'h0000FF, 24'h000100, 24'h000FFF, 24'h00100A, 24'h00100B, 24'h001018,
+                                24'h00103F, 24'h001200, 24'h0FFFFF, 24'h100000, 24'h100001, 24'h17FFFF,
+                                24'hFFFFFF, REG_CONTROL};
+  logic [31:0] word;
+  logic [31:0] words[$];
+  bring_up();
+  run_whole_program();
+  wait_row(300);
+  clear_faults();
+  if (negative == "unmapped")
+    addresses.push_back(REG_ID);
+  foreach (addresses[k]) begin
+    read_word(addresses[k], word);
+    if (word !== 32'h0)
+      fail($sformatf("read of %h gives %h", addresses[k], word));
+  end
+  qspi_read(24'h00000C, 4, words);
+  if (words[1] !== 32'h0 || words[2] !== 32'h0 || words[3] !== 32'h0)
+    fail($sformatf("burst from 00000C gives %h %h %h %h", words[0], words[1], words[2], words[3]));
+  read_word(REG_FAULTS, word);
+  expect_stream_running("FAULTS after unmapped reads");
+  figure($sformatf("reads=%0d faults=%h", addresses.size() + 1, word));
+  if (word !== 32'h0)
+    fail($sformatf("FAULTS reads %h after reads of unmapped addresses", word));
+  finish_rows();
+endtask
+
+// ---------------------------------------------------------------------------
 // Dispatch
 // ---------------------------------------------------------------------------
 // One initial block per case keeps each case in its own C++ function, which
@@ -1174,3 +1652,13 @@ initial begin wait (case_go); if (case_name == "swap_core_reset_while_armed"    
 initial begin wait (case_go); if (case_name == "swap_back_to_back"              ) begin claimed = 1'b1; case_swap_back_to_back(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "swap_under_traffic"             ) begin claimed = 1'b1; case_swap_under_traffic(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "swap_link_down"                 ) begin claimed = 1'b1; case_swap_link_down(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "core_clock_stop"                ) begin claimed = 1'b1; case_core_clock_stop(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "release_point_at_reset"         ) begin claimed = 1'b1; case_release_point_at_reset(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "lane_delay"                     ) begin claimed = 1'b1; case_lane_delay(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "four_crc_errors"                ) begin claimed = 1'b1; case_four_crc_errors(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "frame_length_short"             ) begin claimed = 1'b1; case_frame_length_short(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "fault_before_release"           ) begin claimed = 1'b1; case_fault_before_release(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "adc_clock_stop"                 ) begin claimed = 1'b1; case_adc_clock_stop(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "qspi_unknown_command"           ) begin claimed = 1'b1; case_qspi_unknown_command(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "qspi_select_in_reset"           ) begin claimed = 1'b1; case_qspi_select_in_reset(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "unmapped_reads"                 ) begin claimed = 1'b1; case_unmapped_reads(); finish_case(); end end

@@ -379,6 +379,16 @@ CASES = {
     "calibrate": case_identity,
     "checker_self_test": case_light(64, 500),
     "identity": case_identity,
+    "core_clock_stop": case_light(64, 1000),
+    "release_point_at_reset": case_light(64, 1000),
+    "lane_delay": case_light(64, 900),
+    "four_crc_errors": case_light(64, 800),
+    "frame_length_short": case_light(64, 900),
+    "fault_before_release": case_light(32, 1200),
+    "adc_clock_stop": case_light(64, 800),
+    "qspi_unknown_command": case_light(64, 500),
+    "qspi_select_in_reset": case_light(64, 500),
+    "unmapped_reads": case_light(64, 900),
 }
 CASES.update({name: case_swap_protocol(name) for name in SWAP_CASES})
 

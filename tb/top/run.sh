@@ -26,6 +26,8 @@ all_cases=(
   swap_bus_reset_during_drain swap_bus_reset_during_copy swap_core_held_in_reset
   swap_core_reset_during_drain swap_stale_ack_after_core_reset swap_arm_after_bus_reset
   swap_core_reset_while_armed swap_back_to_back swap_under_traffic swap_link_down
+  core_clock_stop release_point_at_reset lane_delay four_crc_errors frame_length_short
+  fault_before_release adc_clock_stop qspi_unknown_command qspi_select_in_reset unmapped_reads
   checker_self_test
 )
 if [ $# -gt 0 ]; then cases=("$@"); else cases=("${all_cases[@]}"); fi
@@ -96,6 +98,7 @@ run_one() {
   esac
   local dir="$out/vectors/$label"
   local started=$SECONDS
+  rm -f "$out/logs/$label.log"
   if ! vectors_for "$name" "$dir" "$corrupt"; then
     echo "FAIL vectors ($(tail -n 1 "$dir.log"))" > "$out/results/$label"
     return
@@ -148,9 +151,18 @@ failed=0
 latencies=""
 for label in "${cases[@]}"; do
   result=$(cat "$out/results/$label" 2>/dev/null || echo "FAIL no result")
+  log="$out/logs/$label.log"
+
+  # A case stopped before its simulation, at its vectors for one, has no log
+  if [ ! -f "$log" ]; then
+    case "$result" in PASS*) result="FAIL no log" ;; esac
+    printf '%-24s %s (no log)\n' "$label" "$result"
+    failed=$((failed + 1))
+    continue
+  fi
   printf '%-24s %s\n' "$label" "$result"
   case "$result" in PASS*) ;; *) failed=$((failed + 1)) ;; esac
-  cycles=$(sed -n 's/^tb_top: .* latency_cycles=\([0-9.]*\)$/\1/p' "$out/logs/$label.log" 2>/dev/null | head -n 1)
+  cycles=$(sed -n 's/^tb_top: .* latency_cycles=\([0-9.]*\)$/\1/p' "$log" | head -n 1 || true)
   [ "$label" = checker_self_test ] || [ -z "$cycles" ] || latencies+="$cycles "
 done
 

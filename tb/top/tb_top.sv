@@ -52,7 +52,9 @@ module tb_top;
   end
 
   always #20.0 osc_25m = ~osc_25m;
-  always #(ADC_HALF_NS) adc_clk = ~adc_clk;
+  // The ADC clock rests low while a case stops it
+  bit adc_running = 1'b1;
+  always #(ADC_HALF_NS) adc_clk = adc_running & ~adc_clk;
 
   wire        bb_clk_p, bb_frame_p;
   wire  [7:0] bb_data_p;
@@ -382,6 +384,9 @@ module tb_top;
   endfunction
 
   int     unframed_errors   = 0;
+  real    unchecked_from_ns  = 1.0e12;
+  real    unchecked_until_ns = -1.0;
+  int     unchecked_samples  = 0;
   int     early_errors      = 0;
   real    wrong_after_ns[2] = '{1.0e9, 1.0e9};
   int     disabled_errors[2]  = '{0, 0};
@@ -403,6 +408,13 @@ module tb_top;
 
     log_dac.push_back(dac);
     log_ns.push_back(at_ns);
+
+    // A window in which the case expects no particular output
+    if (at_ns >= unchecked_from_ns && at_ns <= unchecked_until_ns) begin
+      log_index.push_back(-1);
+      unchecked_samples++;
+      return;
+    end
 
     // The DAC holds zero and ignores its lanes while its transmit enable is
     // low, so a sample with any bit in that time is zero at the converter
@@ -866,6 +878,8 @@ module tb_top;
 
     if (shift_from_row.size() > 0)
       figure($sformatf("shifted_samples=%0d", shifted_samples));
+    if (unchecked_samples > 0)
+      figure($sformatf("unchecked_samples=%0d", unchecked_samples));
 
     $display("tb_top: %s latency %0.2f cycles (%0.2f ns, spread %0.3f ns) matched %0d/%0d zero %0d/%0d ambiguous %0d skew %0.3f ns%s",
              case_name, latency_ref_ns / CORE_NS, latency_ref_ns, latency_max_ns - latency_min_ns,
@@ -1000,7 +1014,10 @@ module tb_top;
   // Bring-up
   // ===========================================================================
 
-  task automatic bring_up(input bit start_link = 1'b1);
+  // A case may set another FRAME_LENGTH than the link sends
+  int frame_length_setting = -1;
+
+  task automatic bring_up(input bit start_link = 1'b1, input bit lock_event = 1'b1);
     logic [31:0] word;
     int offsets[8] = '{0, 3, 1, 7, 2, 5, 4, 6};
 
@@ -1014,7 +1031,7 @@ module tb_top;
       fail($sformatf("ID reads %h", word));
     read_word(REG_LATENCY, word);
     latency_cycles = word[15:0];
-    write_word(REG_FRAME_LENGTH, frame_length);
+    write_word(REG_FRAME_LENGTH, frame_length_setting >= 0 ? frame_length_setting : frame_length);
     write_word(REG_PA_ENABLE, 32'hFF);
     if (release_point >= 0)
       write_word(REG_RELEASE_POINT, release_point);
@@ -1027,7 +1044,8 @@ module tb_top;
       link.send_training(64);
       link.begin_data(64);
       wait_row(release_row);
-      add_event("lock", link.row_end_ns[release_row], 0.0, release_row + 64);
+      if (lock_event)
+        add_event("lock", link.row_end_ns[release_row], 0.0, release_row + 64);
     end
   endtask
 
