@@ -1287,21 +1287,24 @@ task automatic set_lane_delays(input int taps[9], input string what);
   logic [31:0] words[$];
   real         written_ns;
   bit          reached;
-  for (int lane = 0; lane < 9; lane++)
+  int          expected[9];
+  for (int lane = 0; lane < 9; lane++) begin
     words.push_back(32'(taps[lane]));
+    expected[lane] = taps[lane] + int'(negative == "lane_tap");
+  end
   qspi_write(REG_LANE_DELAY, words);
   written_ns = $realtime;
   do begin
     #100.0;
     reached = 1'b1;
     for (int lane = 0; lane < 9; lane++)
-      if (delay_tap(lane) != taps[lane] + int'(negative == "lane_tap"))
+      if (delay_tap(lane) != expected[lane])
         reached = 1'b0;
   end while (!reached && $realtime < written_ns + 20000.0);
   figure($sformatf("%s_taps_ns=%0.0f", what, $realtime - written_ns));
   if (!reached)
     for (int lane = 0; lane < 9; lane++)
-      if (delay_tap(lane) != taps[lane])
+      if (delay_tap(lane) != expected[lane])
         fail($sformatf("%s: DELAYF of lane %0d at tap %0d 20 us after the write of %0d", what, lane,
                        delay_tap(lane), taps[lane]));
   qspi_read(REG_LANE_DELAY, 9, words);

@@ -167,8 +167,8 @@ for label in "${cases[@]}"; do
 done
 
 # One latency for every case, resets and relocks included, to a twentieth of a cycle
-spread=$(echo "$latencies" | tr ' ' '\n' | grep -v '^$' | sort -n | sed -n '1p;$p' | tr '\n' ' ' \
-  | awk '{ if (NF == 2) printf "%.2f", $2 - $1; else print "0" }')
+spread=$(echo "$latencies" | awk '{ for (i = 1; i <= NF; i++) { if (n == 0 || $i < low) low = $i
+  if (n == 0 || $i > high) high = $i; n++ } } END { if (n == 0) print "0"; else printf "%.2f", high - low }')
 echo "latency over all cases: ${latencies:-none}(spread $spread cycles)"
 if [ -z "$latencies" ] || awk -v s="$spread" 'BEGIN { exit !(s > 0.05) }'; then
   echo "latency differs between cases or was not measured"
