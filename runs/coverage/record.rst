@@ -196,12 +196,13 @@ in steps of one bus cycle would find that window.
 5. Later commits
 ================
 
-The run was repeated at two later commits. At 57aa44e the RTL is that of
-66b7c21 (correction reads from a block-RAM mirror, one core reset copy per
-antenna), and the testbench is unchanged. At 4f0f3a6 the testbench adds
+The run was repeated at three later commits. At 57aa44e the RTL is that
+of 66b7c21 (correction reads from a block-RAM mirror, one core reset copy
+per antenna), and the testbench is unchanged. At 4f0f3a6 the testbench adds
 the cases ``latency_fault`` and ``arrival_one_cycle`` and runs
 ``dr1_relock`` at 100 relocks and 10 core resets. All cases passed in both
-runs. The table below compares the three runs.
+runs. At 15b9013 the RTL is that of 19bce61 and the testbench adds the ten
+error-path cases of Section 6. The table below compares the four runs.
 
 =======  =====  ==============  =====  =====  =======
 Commit   Cases  Run time        Lines  Hit    Cover
@@ -209,6 +210,7 @@ Commit   Cases  Run time        Lines  Hit    Cover
 e1fc147  40     7 min 9 s       1,495  1,440  96.3 %
 57aa44e  40     6 min 57 s      1,500  1,445  96.3 %
 4f0f3a6  42     8 min 46 s      1,500  1,447  96.5 %
+15b9013  52     9 min 47 s      1,521  1,486  97.7 %
 =======  =====  ==============  =====  =====  =======
 
 At 57aa44e ``tx_datapath.sv`` gained five instrumented lines, all hit, and
@@ -218,7 +220,84 @@ uncovered. ``dr1_relock`` took 292 s instrumented, inside the time-out
 that ``coverage.sh`` raises to 900 s (twice that for this case in
 ``run.sh``).
 
-6. Not checked
+6. Error-path cases
+===================
+
+The cases of Section 4 were written from the specification and the
+interface description, apart from ``sync_loss_in_search``, and run at
+15b9013 with ``make coverage``, which runs the two scripts of Section 1.
+51 of the 52 cases passed. ``lane_delay`` failed on the DELAYF simulation model (the
+testbench description gives the cause), so ``coverage.sh`` exited with
+status 1 and make stopped before the report, which was then run by hand on
+the merged data. The last lines are given below.
+
+.. code-block:: text
+
+   run.sh: 52 cases, 1 failed, 587 s
+   coverage.sh: 53 coverage files merged into OUTDIR/merged.dat, annotated sources in OUTDIR/annotated
+   coverage.sh: FAIL run.sh exited with 1
+   coverage_report: PASS total 97.70% (target 90%)
+
+The figures per file are given below. The RTL has grown by 21 lines since
+4f0f3a6 (``correction_file.sv`` and ``table_loader.sv``), all of them hit.
+
+==================================  =====  =====  =======
+File                                Lines  Hit    Cover
+==================================  =====  =====  =======
+rtl/control/core_port.sv            58     58     100.0 %
+rtl/control/correction_file.sv      100    100    100.0 %
+rtl/control/qspi_slave.sv           80     79     98.8 %
+rtl/control/register_bus.sv         190    183    96.3 %
+rtl/control/sample_grid.sv          16     16     100.0 %
+rtl/control/swap_core.sv            39     39     100.0 %
+rtl/control/table_loader.sv         77     76     98.7 %
+rtl/datapath/combiner.sv            71     68     95.8 %
+rtl/datapath/halfband.sv            88     85     96.6 %
+rtl/datapath/neighbour_bus.sv       24     24     100.0 %
+rtl/datapath/predistorter.sv        174    171    98.3 %
+rtl/datapath/predistorter_isqrt.sv  6      6      100.0 %
+rtl/datapath/predistorter_mult.sv   6      6      100.0 %
+rtl/datapath/predistorter_table.sv  13     13     100.0 %
+rtl/datapath/tx_datapath.sv         11     11     100.0 %
+rtl/link/elastic_buffer.sv          126    122    96.8 %
+rtl/link/link_framer.sv             211    201    95.3 %
+rtl/link/link_supervisor.sv         36     34     94.4 %
+rtl/output/marker_sampler.sv        15     15     100.0 %
+rtl/output/mute_control.sv          27     27     100.0 %
+rtl/output/tx_lanes.sv              97     96     99.0 %
+rtl/top/adc_clock_monitor.sv        18     18     100.0 %
+rtl/top/crescent_dpd_top.sv         10     10     100.0 %
+rtl/top/reset_control.sv            24     24     100.0 %
+rtl/top/reset_synchronizer.sv       4      4      100.0 %
+Total                               1,521  1,486  97.7 %
+==================================  =====  =====  =======
+
+The new cases reach 18 of the 53 lines left at 4f0f3a6: the channel
+time-out of a request (``register_bus.sv`` 174-175), the write refused at
+once (212), the unmapped read (410), the input delay taps
+(``link_framer.sv`` 449-454), the fourth CRC error and the search without
+a frame start (379-380, 409), the lock loss before the release
+(``elastic_buffer.sv`` 224-225), the ADC clock stop and both QSPI paths.
+The 35 lines still uncovered are listed below.
+
+======================  =====  ===================================================================
+Group                   Lines  Where and why
+======================  =====  ===================================================================
+return in a function    17     as in Section 3
+channel races           7      ``register_bus.sv`` 146-147 and 167-168 (a write pending or carried
+                               when the core reset is seen), 198-200 (the core clock stops with
+                               the acknowledge high). Each needs the stop or reset within a few
+                               bus cycles of the handshake edge.
+read-ahead time-out     1      ``qspi_slave.sv`` 170
+fill fault before       2      ``elastic_buffer.sv`` 230-231. ``fault_before_release`` stops the
+release                        clock after the lock word, which gives a lock loss first.
+default states          4      as in Section 3
+SYNC lost in search     2      ``link_framer.sv`` 122-123 (``sync_loss_in_search`` not written)
+stale acknowledge       1      ``table_loader.sv`` 153, formerly 147
+DAC word gap            1      ``tx_lanes.sv`` 86
+======================  =====  ===================================================================
+
+7. Not checked
 ==============
 
 Branch and expression coverage were not measured, so a line whose
