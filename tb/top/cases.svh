@@ -1160,13 +1160,17 @@ function automatic int other_release_point;
 endfunction
 
 // Three accesses with a FAULTS read after each take about 8 us, so the
-// stop is longer than the time-out by far
-localparam int CORE_STOP_PERIODS = 320;
+// stop is longer than the time-out by far. A multiple of 64 periods (32
+// input samples) brings the buffer pointers round to where they were, and
+// the outcome then turns on event order in the simulator, so the stop is
+// one period longer.
+localparam int CORE_STOP_PERIODS = 321;
 
 task automatic case_core_clock_stop;
   logic [31:0] arrival, word;
   logic [31:0] words[$];
   real         after_ns;
+  int          periods;
   bring_up();
   run_whole_program();
   wait_row(400);
@@ -1176,8 +1180,9 @@ task automatic case_core_clock_stop;
 
   if (negative == "stopped_core")
     read_word(REG_ARRIVAL, word);
+  if (!$value$plusargs("core_stop_periods=%d", periods)) periods = CORE_STOP_PERIODS;
   fork
-    hold_core_clock(CORE_STOP_PERIODS);
+    hold_core_clock(periods);
   join_none
   wait (core_stopped);
   unchecked_from_ns  = core_stop_ns;
