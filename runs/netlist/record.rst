@@ -1,0 +1,161 @@
+..
+   ===========================================================================
+   record.rst -- netlist smoke test and four-state run
+   ===========================================================================
+
+########################################
+Netlist Smoke Test and Four-State Run
+########################################
+
+1. Netlist
+==========
+
+The design at commit e1fc147 was synthesized with ``flow/synth.sh`` (2 min
+46 s) and written as a Verilog netlist with ``flow/netlist.sh`` (8 s, 62 MB).
+The netlist has 86,900 cells, which are listed below with the model that
+simulates each kind.
+
+=================  =======  ===========================================
+Cell               Count    Model
+=================  =======  ===========================================
+TRELLIS_FF         50,420   yosys ``ecp5/common_sim.vh``
+LUT4               29,691   yosys ``ecp5/common_sim.vh``
+CCU2C              6,154    yosys ``ecp5/ccu2c_sim.vh``
+TRELLIS_DPR16X4    288      yosys ``ecp5/common_sim.vh``
+DP16KD             136      ``sim/ecp5/dp16kd.sv``
+MULT18X18D         128      ``sim/ecp5/mult18x18d.sv``
+$_TBUF_            36       yosys ``simcells.v``
+ODDRX2F            20       ``sim/ecp5/oddrx2f.sv``
+IDDRX2F, DELAYF    9 each   ``sim/ecp5/iddrx2f.sv``, ``delayf.sv``
+EHXPLLL, CLKDIVF,  3 each   ``sim/ecp5/ehxplll.sv``, ``clkdivf.sv``,
+ECLKSYNCB                   ``eclksyncb.sv``
+=================  =======  ===========================================
+
+The yosys cell models are read where yosys installs them. The fabric
+models come from ``common_sim.vh`` and ``ccu2c_sim.vh`` with
+``NO_INCLUDES`` defined, not from ``cells_sim.v``, because ``cells_sim.v``
+of yosys 0.69 declares DP16KD as an empty black box. None of the yosys files
+defines a cell that ``sim/ecp5`` also models, so no other clash arises.
+MULT18X18D is a black box in yosys, so both DSP and EBR get a behavioural
+model of their own, which covers only the settings that synth_ecp5 emits for
+this design and stops the simulation on any other. The settings are given
+below.
+
+==========  =====  ==================================================================
+Cell        Count  Setting
+==========  =====  ==================================================================
+DP16KD      128    x18 true dual port, port A OUTREG and NORMAL, port B NOREG and
+                   READBEFOREWRITE, RESETMODE SYNC (gain tables)
+DP16KD      8      x36 pseudo dual port, written on port A, read on port B, NOREG,
+                   RESETMODE ASYNC (elastic buffer)
+MULT18X18D  128    input A, input B and output registers on CLK0, RESETMODE SYNC
+==========  =====  ==================================================================
+
+Both models were seen to stop on a setting outside the table (DP16KD with
+DATA_WIDTH 9, MULT18X18D with REG_OUTPUT_CLK NONE, each instantiated alone in
+Icarus).
+
+2. Smoke test on the netlist
+============================
+
+``tb/netlist/smoke.sh`` builds the top-level testbench (``tb/top``,
+unchanged) in Verilator on the netlist and runs the calibration and the named
+cases, as ``tb/top/run.sh`` does on the RTL. The netlist module is renamed
+``crescent_dpd_netlist`` and ``tb/netlist/netlist_shell.sv`` carries it under
+the name ``crescent_dpd_top``. The shell gives the testbench the RTL nets it
+watches (``clk_core``, ``core_rst``, ``sample_tag``, ``tbl_we`` and others),
+which synthesis keeps under the same names, and passes the DAC B divider
+phase on to the flat instance ``u_clocks.dacb_divider``. The build took
+1,072 s with two jobs (705 s with four).
+
+Six cases were run on the netlist and, for comparison, on the RTL with
+``tb/top/run.sh`` at the same commit. The results are given below. Every
+non-zero DAC sample is compared with the bit-exact model, and the netlist
+gave the same figures as the RTL in every case.
+
+==================  ========  ===========  ===========  ==============  =============
+Case                Netlist   Netlist (s)  RTL (s)      Latency (cyc.)  Matched
+==================  ========  ===========  ===========  ==============  =============
+calibrate           pass      7            n/a          115.54          1121/1121
+smoke               pass      80           17           115.54          2193/2193
+dr11_dacb_phase0    pass      27           10           115.54          1335/1335
+dr11_dacb_phase1    pass      26           12           115.54          1335/1335
+reset_core          pass      26           10           115.54          1492/1492
+crc_errors          pass      28           8            115.54          1262/1262
+dr2_swap_boundary   pass      25           7            115.54          1121/1121
+==================  ========  ===========  ===========  ==============  =============
+
+Both calibrations gave release point 3, and LATENCY reads 171 on both. The
+case times include vector generation. The netlist runs at about 7.3 us of
+simulated time per second.
+
+To show that the netlist is what is simulated, one EBR initial value was
+changed in a copy of the netlist (``INITVAL_00`` of the I block of antenna 0,
+term 0, entries 0 to 15 from 16,384 to 16,385). The smoke case then failed as
+shown below.
+
+.. code-block:: text
+
+   tb_top: MISMATCH DAC A got e3072102e693eb16e8a9de730d0e210b, expected e45a1e73f187f95be2badd491bb31fbd (sample 152, row 204, tag 0)
+   tb_top: ERROR 40 samples differ from the model
+   tb_top: smoke FAIL (10 errors, 0 of them a resume row)
+
+3. Four-state run
+=================
+
+``tb/netlist/xcheck_tb.sv`` runs the board clocks, holds ``rst_n`` low for
+200 ns, waits for both DAC resets to be released, reads ID over QSPI, writes
+FRAME_LENGTH (16) and PA_ENABLE, and sends 48 training rows and then data
+rows on the link. From the release of the DAC resets to the end it samples
+every output port each nanosecond. Driven outputs must read 0 or 1,
+``sdram_dq`` must read Z, and ``qspi_io`` must read Z while ``qspi_cs_n`` is
+high. Each port is printed at the release and at the end. A second run with
+``+bad_input`` drives ``pa_alarm_n[3]`` to X and must fail on ``pa_en``.
+
+The four-state run on the netlist did not complete, so this requirement is
+not met. Icarus 13 is quadratic in the number of processes and instances in
+one scope and in its ``nodangle`` pass, and vvp needs more memory for this
+netlist than the machine can spare. The attempts are listed below. Each was
+stopped before vvp reached its first time step.
+
+====================================================  ===========  ====================
+Netlist form                                          ivl compile  vvp when stopped
+====================================================  ===========  ====================
+``flow/netlist.sh`` output, cells as instances        31 min       19 GB after 5 min
+Fabric models flattened, one module                   over 50 min  not reached
+Flattened per instance group (217), ivl without       88 s         18 GB after 6 min
+nodangle
+As above, internal wires purged                       38 s         16 GB after 4 min
+Flattened and purged, then 276 groups (committed)     31 s         17 GB after 4 min
+====================================================  ===========  ====================
+
+``tb/netlist/xcheck.sh`` keeps the last form and holds vvp to 20 GB, so it
+fails instead of taking the memory of other jobs. The stimulus of the
+testbench was checked in Verilator on the RTL, which is two-state and so
+says nothing about X. There the DAC resets were released at 2,160.6 ns, ID
+read 43445044, STATUS read 0000020f after 105 data rows, and both transmit
+enables and all PA enables were high at the end. The only error was
+``sdram_dq`` reading 0 instead of Z, which a two-state simulator cannot
+show. The ``+bad_input`` check has not been seen to fail in a four-state
+run.
+
+Icarus rejects the RTL itself, so the four-state run on the RTL was not
+possible either. The rejected lines are listed below.
+
+==============================  ===========================  ==================================================
+File                            Lines                        Message
+==============================  ===========================  ==================================================
+rtl/control/swap_core.sv        116                          enum assignment from a conditional needs a cast
+rtl/control/correction_file.sv  116 to 150, 183 to 192       variable index into a multi-dimensional packed
+                                                             array must be constant
+rtl/control/table_loader.sv     125                          same
+==============================  ===========================  ==================================================
+
+4. Not checked
+==============
+
+The other 37 cases of the top-level testbench were not run on the netlist.
+No output of the netlist was checked for X or Z in a four-state simulator.
+The netlist smoke test checks the logic, not timing, because the cell models
+have no delays. The DP16KD model was exercised only through the two settings
+above, and its x36 byte order only against itself.
