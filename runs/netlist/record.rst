@@ -130,11 +130,22 @@ Flattened and purged, then 276 groups (committed)     31 s         17 GB after 4
 ====================================================  ===========  ====================
 
 ``tb/netlist/xcheck.sh`` keeps the last form and holds vvp to 20 GB, so it
-fails instead of taking the memory of other jobs. The stimulus of the
-testbench was checked in Verilator on the RTL, which is two-state and so
-says nothing about X. There the DAC resets were released at 2,160.6 ns, ID
-read 43445044, STATUS read 0000020f after 105 data rows, and both transmit
-enables and all PA enables were high at the end. The only error was
+fails instead of taking the memory of other jobs. Run at e1fc147, it built
+in 207 s, and vvp then stopped at the limit as shown below. One part of 276
+loads alone in 10 MB of memory and one DP16KD instance in 8 MB, so the
+memory is taken at the top level, where the cause was not found.
+
+.. code-block:: text
+
+   xcheck.sh: built in 207 s
+   terminate called after throwing an instance of 'std::bad_alloc'
+     what():  std::bad_alloc
+   xcheck.sh: FAIL clean netlist
+
+The stimulus of the testbench was checked in Verilator on the RTL, which
+is two-state and so says nothing about X. There the DAC resets were released
+at 2,160.6 ns, ID read 43445044, STATUS read 0000020f after 105 data rows,
+and both transmit enables and all PA enables were high at the end. The only error was
 ``sdram_dq`` reading 0 instead of Z, which a two-state simulator cannot
 show. The ``+bad_input`` check has not been seen to fail in a four-state
 run.
