@@ -43,7 +43,7 @@ clk_bus             125.00       130.33    111.22    141.02    125.60
 The worst clk_bus paths are the table port, routed from the loader to the
 block RAMs of the far antennas (seed 1, 7.67 ns, and seed 4, 7.96 ns), and
 the write decode of the register bus into the swap arm (seed 2, 8.99 ns,
-seven LUT levels and a 4.14 ns route to the register).
+six LUT levels and a 4.14 ns route to the register).
 
 .. code-block:: text
 

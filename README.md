@@ -21,12 +21,13 @@ review table (`design_review.rst`).
 | `sim/ecp5/` | simulation models of the ECP5 primitives that the top level uses |
 | `constraints/` | the frozen pin and clock constraints (LPF) |
 | `model/` | bit-exact and double-precision Python models, coupled PA model, trainer, metrics; `model/murphi/` the two Murphi models |
-| `tb/top/` | self-checking top-level testbench (Verilator) |
+| `tb/top/` | self-checking top-level testbench (Verilator), line coverage run |
+| `tb/netlist/` | smoke test of the top-level testbench on the synthesized netlist, four-state run (Icarus) |
 | `tb/unit/` | unit testbenches, those named `spec_*` written from the specification alone |
-| `tests/` | model tests, LPF check tests, planted-fault table (`mutants.tsv`), test inputs in `tests/cases/` |
+| `tests/` | model tests, tests of the checking scripts, planted-fault table (`mutants.tsv`), test inputs in `tests/cases/` |
 | `flow/` | synthesis, out-of-context timing, full placement and routing, floorplan regions |
-| `scripts/` | LPF check, planted faults, seed summary, placement picture |
-| `runs/` | run records: accuracy, out-of-context unit timing, full-device runs |
+| `scripts/` | LPF, utilisation, timing and coverage checks, planted faults, seed summary, placement picture |
+| `runs/` | run records: accuracy, out-of-context unit timing, full-device runs, hold check, coverage, netlist runs |
 
 ## Test command
 
@@ -35,19 +36,21 @@ make -j4 test
 ```
 
 This is what CI (`.ci/run`) calls. It runs the Verilator lint, the model
-tests (pytest), the LPF check and its tests, every unit testbench, the
-top-level testbench, synthesis of the whole design with synth_ecp5, a
-placement, routing and packing of the whole design, and the planted-fault
-check. The packing step allows a timing miss, because it only shows that the
-design places, routes and packs; timing is judged by `make release`, which
-never allows one. Tools: yosys with read_slang, nextpnr-ecp5, ecppack,
-Verilator 5, Icarus 13, Python 3.11 with numpy and pytest.
+tests (pytest), the LPF check, the tests of the project's checking scripts
+(LPF, utilisation, timing and coverage checks), every unit testbench, the
+top-level testbench, synthesis of the whole design with synth_ecp5, packing
+of the whole design onto the LFE5U-85F with the pin file and a check of every
+resource against the device, and the planted-fault check. Placement, routing,
+timing and the bitstream are judged by `make release`, which never allows a
+timing miss. Tools: yosys with read_slang, nextpnr-ecp5, ecppack, Verilator 5,
+Icarus 13, Python 3.11 with numpy and pytest.
 
 Other targets, run outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make release` | synthesis, four seeds of placement and routing side by side, packing, placement picture, seed summary |
+| `make release` | synthesis, four seeds of placement and routing side by side, each judged by `scripts/timing_check.py` (setup of every clock, hold), packing, placement picture, seed summary |
+| `make coverage` | the top-level testbench instrumented for line coverage, and the coverage report against 90 % |
 | `make model` | both Murphi models (Debian's rumur, C at -O2 -mcx16); `make model-mutants` checks that each planted protocol fault is caught |
 | `make accuracy` | the accuracy run of the bit-exact model against double precision (`runs/accuracy/`) |
 
