@@ -202,7 +202,8 @@ per antenna), and the testbench is unchanged. At 4f0f3a6 the testbench adds
 the cases ``latency_fault`` and ``arrival_one_cycle`` and runs
 ``dr1_relock`` at 100 relocks and 10 core resets. All cases passed in both
 runs. At 15b9013 the RTL is that of 19bce61 and the testbench adds the ten
-error-path cases of Section 6. The table below compares the four runs.
+error-path cases of Section 6, and 4f1b55e changes only the length of the
+core clock stop. The table below compares the five runs.
 
 =======  =====  ==============  =====  =====  =======
 Commit   Cases  Run time        Lines  Hit    Cover
@@ -211,6 +212,7 @@ e1fc147  40     7 min 9 s       1,495  1,440  96.3 %
 57aa44e  40     6 min 57 s      1,500  1,445  96.3 %
 4f0f3a6  42     8 min 46 s      1,500  1,447  96.5 %
 15b9013  52     9 min 47 s      1,521  1,486  97.7 %
+4f1b55e  52     9 min 17 s      1,521  1,486  97.7 %
 =======  =====  ==============  =====  =====  =======
 
 At 57aa44e ``tx_datapath.sv`` gained five instrumented lines, all hit, and
@@ -237,6 +239,11 @@ the merged data. The last lines are given below.
    coverage.sh: 53 coverage files merged into OUTDIR/merged.dat, annotated sources in OUTDIR/annotated
    coverage.sh: FAIL run.sh exited with 1
    coverage_report: PASS total 97.70% (target 90%)
+
+At 4f1b55e the core clock stop lasts 321 reference periods instead of 320,
+and ``core_clock_stop`` fails as well, because the outputs resume four core
+cycles late (the testbench description gives the lengths tried). The same
+1,486 lines were hit.
 
 The figures per file are given below. The RTL has grown by 21 lines since
 4f0f3a6 (``correction_file.sv`` and ``table_loader.sv``), all of them hit.
