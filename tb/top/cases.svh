@@ -1422,7 +1422,7 @@ task automatic case_frame_length_short;
 endtask
 
 // A false mark on the word after a lock word, then a clock stop right after
-// the next lock word. Both hit the 12 to 15 cycles between the arrival and
+// the next lock word. Both aim at the 12 to 15 cycles between the arrival and
 // the release.
 task automatic case_fault_before_release;
   int          lock_row, before_lock;
