@@ -44,11 +44,11 @@ module DELAYF #(
   // Transport delay, so pulses shorter than the delay survive. The delay is
   // never zero here, because Verilator without --sched-zero-delay can hold a
   // zero-delay update until the next clock edge, and the IDDRX2F then takes
-  // the previous bit. Tap 0 bypasses the delayed copy instead.
+  // the previous bit. Tap 0 bypasses the delayed copy instead, and the copy
+  // follows A at one tap meanwhile, so a step to tap 1 passes no stale level.
   /* verilator lint_off ZERODLY */
   always @(A)
-    if (tap != 7'd0)
-      output_bit <= #(TAP_NS * tap) A;
+    output_bit <= #(TAP_NS * ((tap == 7'd0) ? 7'd1 : tap)) A;
   /* verilator lint_on ZERODLY */
 
   assign Z = (tap == 7'd0) ? A : output_bit;

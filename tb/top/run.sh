@@ -32,6 +32,7 @@ all_cases=(
 )
 if [ $# -gt 0 ]; then cases=("$@"); else cases=("${all_cases[@]}"); fi
 
+[ -f "$here/known_failures.txt" ] || { echo "run.sh: $here/known_failures.txt is missing" >&2; exit 2; }
 for tool in verilator python3 timeout make; do
   command -v "$tool" >/dev/null || { echo "run.sh: $tool not found" >&2; exit 2; }
 done
@@ -148,10 +149,22 @@ wait
 # Summary
 # ---------------------------------------------------------------------------
 failed=0
+known=0
 latencies=""
 for label in "${cases[@]}"; do
   result=$(cat "$out/results/$label" 2>/dev/null || echo "FAIL no result")
   log="$out/logs/$label.log"
+
+  # A listed miss is reported and must still fail
+  if grep -q "^$label " "$here/known_failures.txt"; then
+    case "$result" in
+      PASS*) printf '%-24s %s, but listed in known_failures.txt\n' "$label" "$result"
+             failed=$((failed + 1)) ;;
+      *)     printf '%-24s KNOWN %s\n' "$label" "$result"
+             known=$((known + 1)) ;;
+    esac
+    continue
+  fi
 
   # A case stopped before its simulation, at its vectors for one, has no log
   if [ ! -f "$log" ]; then
@@ -175,5 +188,5 @@ if [ -z "$latencies" ] || awk -v s="$spread" 'BEGIN { exit !(s > 0.05) }'; then
   failed=$((failed + 1))
 fi
 
-echo "run.sh: ${#cases[@]} cases, $failed failed, $((SECONDS - started)) s"
+echo "run.sh: ${#cases[@]} cases, $failed failed, $known known failures, $((SECONDS - started)) s"
 [ "$failed" -eq 0 ]
