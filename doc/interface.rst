@@ -100,7 +100,12 @@ An unknown command is ignored until qspi_cs_n rises.
 
 Registers are 32 bits wide at word addresses. The global registers are
 listed below. Reads of reserved bits return zero, and reads of write-only
-addresses return zero.
+addresses return zero. An address that is not listed reads zero and ignores
+writes, with no FAULTS bit. ARRIVAL, RELEASE_POINT, CRC_ERRORS and
+LANE_OFFSET are served by the core domain. While the core is in reset or
+its clock has stopped they read zero and the read sets FAULTS bit 8. STATUS
+bits 1, 2 and 8 come from the core as well and read zero meanwhile, and
+bit 4 reads one (muted), without a fault.
 
 =========  ==============  =====  =======================================================================
 Address    Name            Type   Fields
