@@ -112,46 +112,47 @@ every output port each nanosecond. Driven outputs must read 0 or 1,
 high. Each port is printed at the release and at the end. A second run with
 ``+bad_input`` drives ``pa_alarm_n[3]`` to X and must fail on ``pa_en``.
 
-The four-state run on the netlist did not complete, so this requirement is
-not met. Icarus 13 is quadratic in the number of processes and instances in
-one scope and in its ``nodangle`` pass, and vvp needs more memory for this
-netlist than the machine can spare. The attempts are listed below. Each was
-stopped before vvp reached its first time step.
-
-====================================================  ===========  ====================
-Netlist form                                          ivl compile  vvp when stopped
-====================================================  ===========  ====================
-``flow/netlist.sh`` output, cells as instances        31 min       19 GB after 5 min
-Fabric models flattened, one module                   over 50 min  not reached
-Flattened per instance group (217), ivl without       88 s         18 GB after 6 min
-nodangle
-As above, internal wires purged                       38 s         16 GB after 4 min
-Flattened and purged, then 276 groups (committed)     31 s         17 GB after 4 min
-====================================================  ===========  ====================
-
-``tb/netlist/xcheck.sh`` keeps the last form and holds vvp to 20 GB, so it
-fails instead of taking the memory of other jobs. Run at e1fc147, it built
-in 207 s, and vvp then stopped at the limit as shown below. One part of 276
-loads alone in 10 MB of memory and one DP16KD instance in 8 MB, so the
-memory is taken at the top level, where the cause was not found.
+The netlist passed at e1fc147 (``tb/netlist/xcheck.sh``, 411 s in all,
+with 183 s to build and about 110 s for each run). No driven output was X
+or Z in 12,800 samples from the release of the DAC resets at 2,160.6 ns to
+14,960.6 ns, and ``sdram_dq`` read Z throughout. ID read 43445044, STATUS
+read 0000020f after 105 data rows (core PLL locked, reference active, link
+locked, transmit enabled, not muted), and both transmit enables and all PA
+enables were high at the end. The bad-input run failed as it must.
 
 .. code-block:: text
 
-   xcheck.sh: built in 207 s
-   terminate called after throwing an instance of 'std::bad_alloc'
-     what():  std::bad_alloc
-   xcheck.sh: FAIL clean netlist
+   xcheck_tb: end daca_data_p 11111001
+   xcheck_tb: end daca_txen 1
+   xcheck_tb: end sdram_dq zzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzz
+   xcheck_tb: 12800 samples from 2160.6 ns to 14960.6 ns
+   xcheck_tb: PASS
+   4871250 xcheck_tb: ERROR pa_en reads 1111x111
+   xcheck_tb: ERROR pa_en unknown in 10090 samples from 4871.2 ns
 
-The stimulus of the testbench was checked in Verilator on the RTL, which
-is two-state and so says nothing about X. There the DAC resets were released
-at 2,160.6 ns, ID read 43445044, STATUS read 0000020f after 105 data rows,
-and both transmit enables and all PA enables were high at the end. The only error was
-``sdram_dq`` reading 0 instead of Z, which a two-state simulator cannot
-show. The ``+bad_input`` check has not been seen to fail in a four-state
-run.
+``pa_en[3]`` stays 0 until PA_ENABLE is written at 4,871 ns, because the
+enable gates the alarm input.
+
+The netlist is not simulated in Icarus as ``flow/netlist.sh`` writes it.
+Icarus 13 is quadratic in the processes and instances of one scope and in
+its ``nodangle`` pass, so that netlist took 31 min to compile, and the fabric
+models flattened into one module did not compile in 50 min. ``xcheck.sh``
+therefore flattens the yosys models of LUT4, TRELLIS_FF, CCU2C and
+TRELLIS_DPR16X4 into the netlist, purges their internal wires, splits the
+result into 276 submodules of 400 model instances, and runs ivl without
+``nodangle`` (31 s). The flattened flip-flops merge both values on an
+unknown enable or reset, where the if statement of the vendor model keeps
+the old value, so this run is the more pessimistic of the two.
+
+The first runs stopped with vvp at 16 to 19 GB of memory before any output.
+The cause was the time unit. Icarus gives a file without one a unit of 1 s,
+and ``sim/ecp5/ehxplll.sv`` has none, so the PLL model rounded its edge
+delays to zero and looped at about 70 ns of simulated time. With
+``timescale 1ns/1ps`` set ahead of every file, as the ``--timescale`` option
+of Verilator does for the testbench, vvp needs 0.7 GB.
 
 Icarus rejects the RTL itself, so the four-state run on the RTL was not
-possible either. The rejected lines are listed below.
+possible. The rejected lines are listed below.
 
 ==============================  ===========================  ==================================================
 File                            Lines                        Message
@@ -166,7 +167,8 @@ rtl/control/table_loader.sv     125                          same
 ==============
 
 The other 37 cases of the top-level testbench were not run on the netlist.
-No output of the netlist was checked for X or Z in a four-state simulator.
-The netlist smoke test checks the logic, not timing, because the cell models
+The four-state run covers one reset from power-up, with no soft reset, link
+loss or reference loss, and it was not run on the netlist as written by
+``flow/netlist.sh``. The netlist smoke test checks the logic, not timing, because the cell models
 have no delays. The DP16KD model was exercised only through the two settings
 above, and its x36 byte order only against itself.

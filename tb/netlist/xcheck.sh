@@ -60,7 +60,13 @@ for file in "$ivl_base"/*; do ln -sf "$file" "$out/ivl/"; done
 rm -f "$out/ivl/vvp.conf"
 grep -v "^functor:nodangle" "$ivl_base/vvp.conf" > "$out/ivl/vvp.conf"
 
-if ! iverilog -B "$out/ivl" -g2012 -s xcheck_tb -o "$out/xcheck.vvp" "$cells/simcells.v" \
+# Icarus gives a file without a time unit 1 s, and ehxplll.sv has none,
+# so the PLL model rounds its edge delays to zero and loops at one time
+# step until vvp runs out of memory. The unit is set ahead of every file,
+# as the --timescale option of Verilator does for the testbench.
+echo '`timescale 1ns/1ps' > "$out/timescale.v"
+
+if ! iverilog -B "$out/ivl" -g2012 -s xcheck_tb -o "$out/xcheck.vvp" "$out/timescale.v" "$cells/simcells.v" \
      $(ls "$repo"/sim/ecp5/*.sv | sort) "$out/crescent_dpd_top.v" "$here/xcheck_tb.sv" \
      > "$out/build.log" 2>&1; then
   tail -n 30 "$out/build.log" >&2
@@ -72,10 +78,10 @@ echo "xcheck.sh: built in $((SECONDS - started)) s"
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
-# vvp is held to XCHECK_MEMORY_KB so that a run too large for the machine
-# fails instead of taking the memory of other jobs. The second run drives
-# one PA alarm input to X after reset, so the check must report pa_en.
-memory_kb=${XCHECK_MEMORY_KB:-20000000}
+# vvp is held to XCHECK_MEMORY_KB so that a runaway run fails instead of
+# taking the memory of other jobs. The second run drives one PA alarm input
+# to X after reset, so the check must report pa_en.
+memory_kb=${XCHECK_MEMORY_KB:-8000000}
 ( ulimit -v "$memory_kb"; timeout "$run_timeout" vvp -n "$out/xcheck.vvp" ) > "$out/xcheck.log" 2>&1 || true
 ( ulimit -v "$memory_kb"; timeout "$run_timeout" vvp -n "$out/xcheck.vvp" +bad_input ) \
   > "$out/xcheck_bad_input.log" 2>&1 || true
