@@ -94,6 +94,19 @@ mutants:
 	$(PYTHON) scripts/mutants.py run --table tests/mutants.tsv --build $(BUILD)/mutants
 
 # ---------------------------------------------------------------------------
+# Netlist simulation, outside CI
+# ---------------------------------------------------------------------------
+
+NETLIST_CASES ?= smoke dr11_dacb_phase0 dr11_dacb_phase1 reset_core crc_errors dr2_swap_boundary
+
+.PHONY: netlist-smoke xcheck
+netlist-smoke: synth
+	tb/netlist/smoke.sh $(BUILD)/netlist-smoke $(SYNTH_JSON) $(NETLIST_CASES)
+
+xcheck: synth
+	tb/netlist/xcheck.sh $(BUILD)/xcheck $(SYNTH_JSON)
+
+# ---------------------------------------------------------------------------
 # Release runs, outside CI
 # ---------------------------------------------------------------------------
 

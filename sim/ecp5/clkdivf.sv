@@ -16,6 +16,9 @@ module CLKDIVF #(
   output logic CDIVX
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int RATIO = DIV == "2.0" ? 2 : DIV == "4.0" ? 4 : 0;
 
   initial

@@ -8,6 +8,9 @@ module ECLKSYNCB (
   output logic ECLKO
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // STOP takes effect in the low phase, so the output never gives a runt
   /* verilator lint_off PROCASSINIT */
   logic stopped = 1'b0;

@@ -69,6 +69,9 @@ module EHXPLLL #(
   output logic CLKINTFB
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int VCO_PER_FEEDBACK = CLKFB_DIV * CLKOP_DIV;
 
   initial begin
