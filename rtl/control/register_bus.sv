@@ -86,21 +86,40 @@ module register_bus
   // ------------------------------------------------------------------------
   // Write decode
   // ------------------------------------------------------------------------
-  logic is_global, is_correction, is_table;
-  assign is_global     = write_address[23:8] == 16'h0000;
-  assign is_correction = write_address[23:9] == CORRECTION_BASE[23:9];
-  assign is_table      = write_address[23:15] == TABLE_BASE[23:15];
+  // The address is decoded in the first cycle of a request and the write
+  // is taken in the second, so no decode lies on the paths into the
+  // registers that it writes. The port holds the request until it is taken.
+  logic       is_global, is_correction, is_table;
+  logic       hit_faults, hit_control, hit_swap, hit_release;
+  logic       hit_frame_length, hit_pa_enable;
+  logic [8:0] hit_lane_delay;
+  logic       request_settled;
+
+  always_ff @(posedge clk) begin
+    request_settled  <= write_request & ~rst;
+    is_global        <= write_address[23:8] == 16'h0000;
+    is_correction    <= write_address[23:9] == CORRECTION_BASE[23:9];
+    is_table         <= write_address[23:15] == TABLE_BASE[23:15];
+    hit_faults       <= write_address[7:0] == ADDRESS_FAULTS[7:0];
+    hit_control      <= write_address[7:0] == ADDRESS_CONTROL[7:0];
+    hit_swap         <= write_address[7:0] == ADDRESS_SWAP[7:0];
+    hit_release      <= write_address[7:0] == ADDRESS_RELEASE_POINT[7:0];
+    hit_frame_length <= write_address[7:0] == ADDRESS_FRAME_LENGTH[7:0];
+    hit_pa_enable    <= write_address[7:0] == ADDRESS_PA_ENABLE[7:0];
+    for (int lane = 0; lane < 9; lane++)
+      hit_lane_delay[lane] <= write_address[7:0] == ADDRESS_LANE_DELAY[7:0] + 8'(lane);
+  end
 
   logic accept;
   logic pending_write;
-  assign write_ready = ~pending_write;
-  assign accept      = write_request & ~pending_write;
+  assign write_ready = request_settled & ~pending_write;
+  assign accept      = write_request & write_ready;
 
   logic write_global;
   assign write_global = accept & is_global;
 
   logic core_write;
-  assign core_write = write_global && write_address[7:0] == ADDRESS_RELEASE_POINT[7:0];
+  assign core_write = write_global && hit_release;
 
   // ------------------------------------------------------------------------
   // Core channel
@@ -241,14 +260,14 @@ module register_bus
 
     if (!rst && accept) begin
       if (is_global) begin
-        if (write_address[7:0] == ADDRESS_FAULTS[7:0])
+        if (hit_faults)
           faults_clear <= write_data;
-        if (write_address[7:0] == ADDRESS_CONTROL[7:0]) begin
+        if (hit_control) begin
           core_reset_request <= write_data[0];
           link_reset_request <= write_data[1];
           bus_reset_request  <= write_data[3];
         end
-        if (write_address[7:0] == ADDRESS_SWAP[7:0] && write_data[0]) begin
+        if (hit_swap && write_data[0]) begin
           if (swap_pending)
             refused_now <= 1'b1;
           else
@@ -276,12 +295,12 @@ module register_bus
       lane_delay   <= '0;
       pa_enable    <= '0;
     end else if (write_global && !rst) begin
-      if (write_address[7:0] == ADDRESS_FRAME_LENGTH[7:0])
+      if (hit_frame_length)
         frame_length <= write_data[15:0];
-      if (write_address[7:0] == ADDRESS_PA_ENABLE[7:0])
+      if (hit_pa_enable)
         pa_enable <= write_data[7:0];
       for (int lane = 0; lane < 9; lane++)
-        if (write_address[7:0] == ADDRESS_LANE_DELAY[7:0] + 8'(lane))
+        if (hit_lane_delay[lane])
           lane_delay[lane] <= write_data[6:0];
     end
   end

@@ -97,9 +97,10 @@ module table_loader (
   logic       copy_write;
   logic [2:0] settle;
 
-  // Set with any port B write enable, because the enables sit beside their
+  // Set with any port B write enable and kept for the cycle that each
+  // antenna's copy of the port adds, because the enables sit beside their
   // block RAMs all over the die and their OR would span it.
-  logic       port_writing;
+  logic [1:0] port_writing;
 
   assign pending = state != IDLE;
 
@@ -107,7 +108,7 @@ module table_loader (
     tbl_we          <= '0;
     tbl_copy        <= 1'b0;
     correction_copy <= 1'b0;
-    port_writing    <= 1'b0;
+    port_writing    <= {port_writing[0], 1'b0};
 
     // A bus reset may cut a swap at any step, so the loader leaves reset
     // with a resynchronizing handshake, which also repeats the copy. The
@@ -128,7 +129,7 @@ module table_loader (
             tbl_addr                            <= {shadow, entry_index};
             tbl_wdata                           <= entry_value;
             tbl_we[entry_antenna][entry_term]   <= 1'b1;
-            port_writing                        <= 1'b1;
+            port_writing[0]                     <= 1'b1;
           end
           if (arm) begin
             state             <= DRAIN;
@@ -137,7 +138,7 @@ module table_loader (
         end
 
         DRAIN:
-          if (!entry_valid && !port_writing && !correction_busy && settle[2] && !acknowledge_seen) begin
+          if (!entry_valid && port_writing == '0 && !correction_busy && settle[2] && !acknowledge_seen) begin
             core_request       <= 1'b1;
             core_request_count <= sequence_count + 2'd1;
             state              <= REQUEST;
@@ -168,11 +169,11 @@ module table_loader (
           if (!copy_write) begin
             tbl_addr <= {active_bank, copy_index};
           end else begin
-            tbl_addr     <= {shadow, copy_index};
-            tbl_we       <= '1;
-            tbl_copy     <= 1'b1;
-            port_writing <= 1'b1;
-            copy_index   <= copy_index + 8'd1;
+            tbl_addr        <= {shadow, copy_index};
+            tbl_we          <= '1;
+            tbl_copy        <= 1'b1;
+            port_writing[0] <= 1'b1;
+            copy_index      <= copy_index + 8'd1;
             if (copy_index == 8'hFF)
               state <= RELEASE;
           end

@@ -123,6 +123,22 @@ module tx_datapath #(
     logic [1:0][1:0][15:0]           antenna_env_gain;
     logic [1:0][1:0][4:0]            antenna_env_shift;
 
+    // Table port copy
+    // The port reaches 64 block RAMs all over the die, so every antenna
+    // registers its own copy of it. All port signals take the same cycle,
+    // which keeps the read-then-write order of the bank copy.
+    logic [7:0]  port_we;
+    logic        port_copy;
+    logic [8:0]  port_addr;
+    logic [33:0] port_wdata;
+
+    (* keep *) always_ff @(posedge tbl_clk) begin
+      port_we    <= tbl_we[k];
+      port_copy  <= tbl_copy;
+      port_addr  <= tbl_addr;
+      port_wdata <= tbl_wdata;
+    end
+
     for (genvar b = 0; b < 2; b++) begin : bank
       assign antenna_nb_index[b]  = nb_index[b][k];
       assign antenna_weight[b]    = weight[b][k];
@@ -171,10 +187,10 @@ module tx_datapath #(
       .out_i           (pd_i[k]),
       .out_q           (pd_q[k]),
       .tbl_clk         (tbl_clk),
-      .tbl_addr        (tbl_addr),
-      .tbl_we          (tbl_we[k]),
-      .tbl_copy        (tbl_copy),
-      .tbl_wdata       (tbl_wdata),
+      .tbl_addr        (port_addr),
+      .tbl_we          (port_we),
+      .tbl_copy        (port_copy),
+      .tbl_wdata       (port_wdata),
       .tbl_rdata       (tbl_rdata[k])
     );
 
