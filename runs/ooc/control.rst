@@ -98,14 +98,32 @@ Every field now has a registered write enable per bank and the value is
 registered once, so each long route starts at a flip-flop. The unit alone
 still meets the target (last row above).
 
-4. Not checked
+4. Rerun after the full-device fixes
+====================================
+
+The full-device runs 3 to 6 moved the correction reads into a block-RAM
+mirror, gave every antenna its own registered copy of a correction write,
+registered the register-bus write decode a cycle ahead and replaced the OR
+of the table write enables with one flag (``runs/full/run4.rst`` to
+``run7.rst``). The three changed bus units were placed and routed alone
+again with the RTL of commit e6f2970 on seeds 1 and 2. Each meets 164 MHz,
+as the table below gives.
+
+===============  =======  ========  ========  ============  ==========
+Unit             Clock    Seed 1    Seed 2    LUT4 (COMB)   Flip-flops
+===============  =======  ========  ========  ============  ==========
+register_bus     bus      189.43    182.88    451 (463)     436
+correction_file  bus      190.33    187.55    503 (537)     4330
+table_loader     bus      289.60    271.44    152 (166)     200
+===============  =======  ========  ========  ============  ==========
+
+The correction file now takes one DP16KD for the read mirror and 503 LUT4
+instead of 3,523, because the read multiplexer is gone.
+
+5. Not checked
 ==============
 
-The units were timed one at a time. The full-device run was not repeated
-after the registered write enables, so clk_bus in the placed design is
-unchecked. In the same run clk_core reached 132.35 MHz, limited by the
-core reset net (6.87 ns of routing to a predistorter), which the
-per-antenna reset copies of the datapath would shorten. The crossings
-between the units (request, acknowledge and count fields, snapshot,
-soft-reset pulses) are not timed here, and the full-device run has to show
-their routed delays against the bounds in the specification.
+The units were timed one at a time, and their crossings (request,
+acknowledge and count fields, snapshot, soft-reset pulses) are not timed
+here. The full-device runs time them against the bounds in the
+specification.
