@@ -105,12 +105,12 @@ before the RTL was written.
      - medium
      - The row allocation no longer holds. With the cross products of DR-15
        an antenna's combiner and predistorter take 14 multipliers, and full
-       runs 1 to 7 filled DSP row 58 in both halves (28 and 24). The
+       runs 1 and 3 to 7 filled DSP row 58 in both halves (28 and 24). The
        antennas are held to their die halves and the placer chooses the
        rows, with registers at both ends of every hop between memory and
        DSP rows. The fourth neighbour (8 more multipliers, 136 of 156) has
        not been placed.
-     - Full runs 1 to 7, multiplier sites per row and half. Open for the
+     - Full runs 1 and 3 to 7, multiplier sites per row and half. Open for the
        later change.
    * - DR-11
      - The right edge clock cannot come from the upper-left PLL, and the
