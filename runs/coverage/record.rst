@@ -196,14 +196,14 @@ in steps of one bus cycle would find that window.
 5. Later commits
 ================
 
-The run was repeated at three later commits. At 57aa44e the RTL is that
+The run was repeated at later commits. At 57aa44e the RTL is that
 of 66b7c21 (correction reads from a block-RAM mirror, one core reset copy
 per antenna), and the testbench is unchanged. At 4f0f3a6 the testbench adds
 the cases ``latency_fault`` and ``arrival_one_cycle`` and runs
 ``dr1_relock`` at 100 relocks and 10 core resets. All cases passed in both
 runs. At 15b9013 the RTL is that of 19bce61 and the testbench adds the ten
 error-path cases of Section 6, and 4f1b55e changes only the length of the
-core clock stop. The table below compares the five runs.
+core clock stop. The table below compares the runs.
 
 =======  =====  ==============  =====  =====  =======
 Commit   Cases  Run time        Lines  Hit    Cover
@@ -213,7 +213,15 @@ e1fc147  40     7 min 9 s       1,495  1,440  96.3 %
 4f0f3a6  42     8 min 46 s      1,500  1,447  96.5 %
 15b9013  52     9 min 47 s      1,521  1,486  97.7 %
 4f1b55e  52     9 min 17 s      1,521  1,486  97.7 %
+e6f2970  52     9 min 5 s       1,540  1,505  97.7 %
 =======  =====  ==============  =====  =====  =======
+
+At e6f2970 (the RTL of full run 7, with the DELAYF model fixed and
+``core_clock_stop`` listed as a known miss) ``make coverage`` ran the 52
+cases, 51 passing and ``core_clock_stop`` reported as KNOWN FAIL, and the
+RTL gained 19 instrumented lines (register-bus write decode, correction
+write stages, table port copies), all hit. The same 35 lines stay
+uncovered.
 
 At 57aa44e ``tx_datapath.sv`` gained five instrumented lines, all hit, and
 the same 55 lines stay uncovered. At 4f0f3a6 ``latency_fault`` reaches the
