@@ -97,7 +97,7 @@ mutants:
 # Netlist simulation, outside CI
 # ---------------------------------------------------------------------------
 
-NETLIST_CASES ?= smoke dr11_dacb_phase0 dr11_dacb_phase1 reset_core crc_errors dr2_swap_boundary
+NETLIST_CASES ?= smoke dr11_dacb_phase0 dr11_dacb_phase1 reset_core crc_errors dr2_swap_boundary lane_delay
 
 .PHONY: netlist-smoke xcheck
 netlist-smoke: synth

@@ -163,10 +163,35 @@ rtl/control/correction_file.sv  116 to 150, 183 to 192       variable index into
 rtl/control/table_loader.sv     125                          same
 ==============================  ===========================  ==================================================
 
-4. Not checked
+4. Rerun at the released RTL
+============================
+
+Both runs were repeated on the RTL of commit e6f2970 (full run 7), with
+``tb/netlist/netlist_shell.sv`` giving the testbench the DELAYF taps, the
+QSPI output enable and the core PLL nets that the error-path cases watch.
+The netlist has 84,678 cell instances. The smoke test built in 601 s with
+four jobs and ran seven cases in 835 s in all, and every one passed
+bit-exactly with the figures of the RTL run (latency 115.54 cycles,
+LATENCY register 171). The four-state run passed in 404 s with no driven
+output X or Z in 12,800 samples from 2,160.6 ns to 14,960.6 ns, and it
+reported the X planted on ``pa_alarm_n[3]``.
+
+==================  ========  ============  ==============  =============
+Case                Netlist   Time (s)      Latency (cyc.)  Matched
+==================  ========  ============  ==============  =============
+smoke               pass      77            115.54          2193/2193
+dr11_dacb_phase0    pass      24            115.54          1336/1336
+dr11_dacb_phase1    pass      26            115.54          1336/1336
+reset_core          pass      27            115.54          1493/1493
+crc_errors          pass      23            115.54          1262/1262
+dr2_swap_boundary   pass      22            115.54          1121/1121
+lane_delay          pass      25            115.54          1521/1521
+==================  ========  ============  ==============  =============
+
+5. Not checked
 ==============
 
-The other 37 cases of the top-level testbench were not run on the netlist.
+The other 45 cases of the top-level testbench were not run on the netlist.
 The four-state run covers one reset from power-up, with no soft reset, link
 loss or reference loss, and it was not run on the netlist as written by
 ``flow/netlist.sh``. The netlist smoke test checks the logic, not timing, because the cell models

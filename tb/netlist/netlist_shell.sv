@@ -108,6 +108,27 @@ module crescent_dpd_top (
   assign tbl_we           = netlist.tbl_we;
   assign buffer_data      = netlist.buffer_data;
 
+  logic qspi_io_oe;
+  assign qspi_io_oe = netlist.qspi_io_oe;
+
+  // ===========================================================================
+  // Input delay taps
+  // ===========================================================================
+  // The testbench reads the tap of every DELAYF through
+  // u_link_receiver.lane[k].delay.tap, so a stand-in of that path carries
+  // the taps of the flat instances.
+  netlist_link_probe u_link_receiver ();
+
+  assign u_link_receiver.lane[0].delay.tap = netlist.\u_link_receiver.lane[0].delay .tap;
+  assign u_link_receiver.lane[1].delay.tap = netlist.\u_link_receiver.lane[1].delay .tap;
+  assign u_link_receiver.lane[2].delay.tap = netlist.\u_link_receiver.lane[2].delay .tap;
+  assign u_link_receiver.lane[3].delay.tap = netlist.\u_link_receiver.lane[3].delay .tap;
+  assign u_link_receiver.lane[4].delay.tap = netlist.\u_link_receiver.lane[4].delay .tap;
+  assign u_link_receiver.lane[5].delay.tap = netlist.\u_link_receiver.lane[5].delay .tap;
+  assign u_link_receiver.lane[6].delay.tap = netlist.\u_link_receiver.lane[6].delay .tap;
+  assign u_link_receiver.lane[7].delay.tap = netlist.\u_link_receiver.lane[7].delay .tap;
+  assign u_link_receiver.lane[8].delay.tap = netlist.\u_link_receiver.lane[8].delay .tap;
+
   // ===========================================================================
   // DAC B divider phase
   // ===========================================================================
@@ -116,6 +137,11 @@ module crescent_dpd_top (
   // so the value is passed on from a stand-in of the same path.
   netlist_clocks_probe u_clocks ();
 
+  // The core clock stop forces the PLL output of the RTL, which only the
+  // RTL run does, so the stand-ins only follow the netlist here.
+  assign u_clocks.core_pll_locked = netlist.\u_clocks.core_pll_locked ;
+  assign u_clocks.core_pll_clkop  = netlist.\u_clocks.core_pll_clkop ;
+
   always @(u_clocks.dacb_divider.count)
     if (u_clocks.dacb_divider.count >= 0)
       netlist.\u_clocks.dacb_divider .count <= u_clocks.dacb_divider.count;
@@ -123,9 +149,20 @@ module crescent_dpd_top (
 endmodule
 
 module netlist_clocks_probe;
+  logic core_pll_locked, core_pll_clkop;
   netlist_divider_probe dacb_divider ();
 endmodule
 
 module netlist_divider_probe;
   int count = -1;
+endmodule
+
+module netlist_link_probe;
+  for (genvar k = 0; k < 9; k++) begin : lane
+    netlist_delay_probe delay ();
+  end
+endmodule
+
+module netlist_delay_probe;
+  logic [6:0] tap;
 endmodule

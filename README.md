@@ -56,10 +56,10 @@ Other targets, run outside CI:
 
 ## Status
 
-The figures below come from the runs named with them. The RTL of commit 5381248
-is the one that the full-device figures (run 3), the testbench figures and
-the unit figures come from; later commits of this landing change documents,
-flow settings and records only.
+The figures below come from the runs named with them. The RTL of commit
+e6f2970 is the one that the full-device figures (run 7), the testbench, unit,
+coverage and netlist figures come from, unless a row names another commit.
+Later commits change documents and records only.
 
 ### Met
 
@@ -70,75 +70,89 @@ flow settings and records only.
 | Model tests | 196 pass | `make model-test` |
 | Pin file | 177 of 205 balls, every top-level port located with its I/O standard and clock plan frequency; the check fails on 8 broken LPFs | `make lpf-check` |
 | Unit testbenches | 10 of 10 pass, four of them written from the specification alone | `make unit` |
-| Top-level testbench | 40 of 40 cases pass, every DAC sample of all eight antennas bit-exact against the model | `make tb` |
-| Latency | 171 core cycles (1.39 us, limit 2 us), measured equal on all eight antennas to 0.002 ns and the same in every case (resets of each domain, 10 relocks, swaps, both DAC B divider phases) | `make tb` |
+| Top-level testbench | 51 of 52 cases pass, every DAC sample of all eight antennas bit-exact against the model; `core_clock_stop` fails (known issue 3) | `make tb` |
+| Latency | 171 core cycles (1.39 us, limit 2 us), measured equal on all eight antennas to 0.002 ns and the same in every passing case (resets of each domain, 100 relocks with 10 core resets, swaps, both DAC B divider phases) | `make tb` |
 | Mute time | 177 ns after a CRC error, 127 ns after a link loss, 33 ns after a lock loss (limit 1 us, specification 400 ns) | `make tb`, case `dr5_mute_time` |
-| Units alone at 164 MHz | predistorter 222.9 MHz, half-band 233.9 MHz, combiner 240.2 MHz (3 neighbours) and 210.9 MHz (4), link 186.3 MHz (clk_link) and 185.6 MHz (clk_core), DAC transmitters 373.0 MHz and 224.7 MHz, register bus 178.7 MHz, all on seed 1 | `runs/ooc/` |
+| Line coverage of the RTL | 97.7 % of the RTL lines (1,505 of 1,540), 52 cases instrumented (target 90 %) | `make coverage`, `runs/coverage/record.rst` |
+| Netlist smoke test | 7 cases (smoke, both DAC B divider phases, core reset, CRC errors, swap boundary, lane delays) pass bit-exactly on the synthesized netlist at 115.54 cycles, as on the RTL | `make netlist-smoke`, `runs/netlist/record.rst` |
+| Four-state run (Icarus, netlist) | no driven control or data output is X or Z in 12,800 samples from the DAC reset release to 14.96 us; the check reports an X planted on a PA alarm input | `make xcheck`, `runs/netlist/record.rst` |
+| Units alone at 164 MHz | predistorter 222.9 MHz, half-band 233.9 MHz, combiner 240.2 MHz (3 neighbours) and 210.9 MHz (4), link 186.3 MHz (clk_link) and 185.6 MHz (clk_core), DAC transmitters 373.0 MHz and 224.7 MHz, register bus 189.4 MHz, correction file 190.3 MHz, table loader 289.6 MHz, all on seed 1, the three bus units at e6f2970 and the others at the commits their records name | `runs/ooc/` |
 | Whole datapath alone at 164 MHz | 173.8 MHz on seed 1, 169.6 MHz with the floorplan regions | `runs/ooc/tx_datapath.rst` |
+| Full device, every clock and hold in nextpnr's model | the committed seed 1 and seed 2 of run 7 meet every clock with no allow-fail option: clk_core 143.14 and 137.99 MHz, clk_link 170.97 and 177.53 MHz, clk_dacb 183.72 and 186.92 MHz, clk_obs 768.64 and 839.63 MHz, clk_bus 145.54 and 139.80 MHz; no hold violation (known issue 1); seeds 3 and 4 in known issue 2 | `runs/full/run7.rst` |
+| Crossings | the worst routed path of every crossing is within its bound on every finished seed of run 7 | `scripts/pnr_summary.py`, `runs/full/run7.rst` |
+| Bitstream | the configuration of seed 1 packs with ecppack | `make release`, `runs/full/run7.rst` |
 | Planted faults | 4 live rows (LPF, model, half-band, mute control), each caught | `make mutants` |
-| Full device | placed, routed and packed (run 1 and run 3); clk_core 128.34 MHz, clk_link 176.87 MHz, clk_dacb 179.34 MHz and clk_obs 768.64 MHz meet their targets on seed 1 of run 3, and every routed crossing is within its bound | `runs/full/run3.rst` |
+| CI time | 8 min 43 s for `.ci/run` on a clean clone of e6f2970 with an empty HOME, on a 15-core machine shared with other jobs | `.ci/run` |
 
 ### Known issues
 
-1. **clk_bus misses 125 MHz.** Seed 1 of full run 3 reaches 122.44 MHz
-   (`runs/full/run3.rst`). Three fixes were made, each from the worst path
-   of the run before: registered write enables of the correction registers
-   (run 1, 85.83 MHz), one active-bank select per antenna (99.16 MHz) and
-   the predistorter and link registers (run 3). The remaining path is the
-   host read and copy multiplexer of the correction registers, which spans
-   the die because each bank sits beside its antenna; a registered first
-   multiplexer level per die half is the next fix. Every other clock meets
-   its target on that seed (clk_core 128.34 MHz, clk_link 176.87 MHz,
-   clk_dacb 179.34 MHz, clk_obs 768.64 MHz).
-2. **Release timing not met on four seeds.** Seed 1 misses clk_bus as
-   above. Seeds 2 and 4 of run 3 were still routing after about 80 minutes
-   (15,466 and 37,322 arcs left) when this landing was made, so they have
-   no figures, and the route stalled on seed 3, so router1 does not always
-   finish on this design.
-3. **CI takes about an hour, not 20 minutes.** The packing check places and
-   routes the whole design exactly as the release run of seed 1, which took
-   about 60 minutes in run 3. Runs without timing-driven placement took 28
-   minutes on an earlier netlist but stalled or crawled on this one (run 3,
-   Section 5). Synthesis takes under 3 minutes, and the lint, model tests,
-   unit testbenches (about 5 minutes) and top-level testbench (about 6
-   minutes) run beside it.
-4. **Hold is not shown to be checked.** nextpnr 0.11.1 reports hold (min
-   time) violations when it finds any, and it found none, but a run with a
-   known hold violation was not made, so the check is not counted.
-5. **Release checks not yet run:** line coverage of the RTL by the
-   testbench (90 % target), the testbench smoke test on the synthesized
-   netlist (the tool library has no simulation models of DP16KD and
-   MULT18X18D), and a four-state run of the top level in Icarus (four-state
-   runs exist for the link, output, predistorter and control units only).
-6. **Units not built:** observation correction and alignment, pre-trigger
+1. **Hold is checked only in nextpnr's model.** nextpnr 0.11.1 analyses hold
+   on every run, and `scripts/timing_check.py` fails a run on any hold
+   violation and on a report without min arrivals (`runs/hold/record.rst`).
+   On this tile the analysis cannot fire, because every register clock is
+   on the global network, where nextpnr counts no clock delay, and the
+   smallest clock-to-output (0.328 ns) exceeds the largest hold time
+   (0.323 ns). Hold against global clock skew, minimum routing delays,
+   between unrelated clocks and on the pad side of the gearboxes is not
+   checked.
+2. **router1 stalls on some seeds, and one seed of run 7 misses clk_core.**
+   In runs 3, 4 and 5 the route of one seed of four stalled with 80 to 140
+   arcs left and was stopped; `flow/pnr.sh` now stops a seed after 100
+   minutes and counts it as failed. In run 7 the route of seed 3 stalled
+   again, and seed 4 misses clk_core at 111.96 MHz on the output grid phase,
+   routed across the die to the DAC A lane registers (`runs/full/run7.rst`).
+   A registered copy of the grid phase beside each DAC link is the fix, not
+   yet made.
+3. **`core_clock_stop` fails.** When clk_core stops for longer than the
+   64-cycle time-out while the core PLL reports lock, the outputs mute and
+   resume, but at a latency moved by the lost core cycles modulo 16 link
+   rows (+4 cycles for a stop of 321 reference periods). The elastic
+   buffer's fill check accepts any fill from 2 to 14 rows, and its read
+   timer is not re-phased to the link arrival, so the buffer runs on at the
+   new fill. A tight fill window or a running arrival check is the fix, to
+   be designed against the drifting-clock cases. The case stays in the suite
+   and is listed in `tb/top/known_failures.txt`, which `run.sh` reports as
+   KNOWN FAIL. A real PLL drops its lock when its output stops, which resets
+   the core and keeps the latency.
+4. **Units not built:** observation correction and alignment, pre-trigger
    buffer, capture writer, SDRAM controller, power monitors and PA
    protection. Their ports are at the top and drive safe levels
    (interface Section 1). Design review findings DR-4, DR-12 and DR-14 stay
    open with them.
-7. **Fourth neighbour not placed.** The combiner builds and passes its test
+5. **Fourth neighbour not placed.** The combiner builds and passes its test
    with four neighbours (210.9 MHz alone), but the full device was not
-   placed with it. Run 1 filled DSP row 58 in both halves, so the
-   multiplier rows of design review DR-10 must be allocated again.
-8. **EBR and LUT use differ from the estimates.** The tables take 128 EBR
+   placed with it. The multiplier rows of design review DR-10 must be
+   allocated again.
+6. **EBR and LUT use differ from the estimates.** The tables take 128 EBR
    instead of 64, because a true dual-port block port is at most 18 bits
-   wide (specification Section 10.4), so the design uses 136 of 208 EBR
-   against 77 planned for the built units. It uses 29,691 LUT4 against
+   wide (specification Section 10.4), so the design uses 137 of 208 EBR
+   against 77 planned for the built units. It uses 26,743 LUT4 against
    43,900 estimated for the built units.
-9. **Input and output I/O timing not analysed.** nextpnr does not time the
+7. **Input and output I/O timing not analysed.** nextpnr does not time the
    IDDRX2F and ODDRX2F paths at 491.52 Mb/s, the IDDRX2F bit order is
    assumed (first bit on Q0), and the margin of the sample marker into
    clk_dacb (2.03 ns less clock-tree skew) is not checked on the routed
    design.
-10. **Test depth.** `dr1_relock` makes 10 relocks and 3 core resets, not the
-   100 and 10 that design review DR-1 names. No case moves the arrival two
-   cycles from its calibration, so the latency fault is seen only through a
-   planted fault. At a reference loss two DAC samples start 1.4 and 3.4 ns
-   before the transmit enable falls and finish after it; the testbench
-   accepts them under the assumed DAC behaviour of specification
-   Section 14, and checks that every bit before the fall is correct.
+8. **Test depth.** In simulation a link phase always gives the same
+   arrival, so the one-cycle uncertainty of the arrival synchronizer is not
+   modelled, and the calibrated arrival lies about 1.4 ns from a core clock
+   edge. No case moves the arrival by 3 cycles, which the mod 4 rule cannot
+   flag, or resets the core after a latency fault without a relock. At a
+   reference loss two DAC samples start 1.4 and 3.4 ns before the transmit
+   enable falls and finish after it; the testbench accepts them under the
+   assumed DAC behaviour of specification Section 14. The netlist smoke test
+   runs 6 of the 52 cases, and the four-state run covers one power-up reset
+   only.
+9. **Coverage limits.** Only line coverage was measured, not branch or
+   expression coverage. Verilator counts a branch that ends in `return`
+   inside a function as unhit (17 lines), and seven files without
+   procedural code have no coverage points and are not in the total.
+10. **Icarus does not accept the RTL** (`swap_core.sv` line 116, variable
+    indices into packed arrays in `correction_file.sv` and `table_loader.sv`),
+    so the four-state run is made on the synthesized netlist only.
 11. **Table port clock alone.** The predistorter's table port misses 164 MHz
-   out of context (158.8 to 160.2 MHz); it runs on clk_bus at 125 MHz in
-   the design, where the full-device run times it.
+    out of context (158.8 to 160.2 MHz); it runs on clk_bus at 125 MHz in
+    the design, where the full-device runs time it.
 12. **Planted-fault table order.** Rows M005 to M007 were drawn and run
     before they were committed, not after. M003 and M006 are equivalent and
     M005 does not build (`tests/mutants.tsv`).
