@@ -51,6 +51,8 @@ Other targets, run outside CI:
 |---|---|
 | `make release` | synthesis, four seeds of placement and routing side by side, each judged by `scripts/timing_check.py` (setup of every clock, hold), packing, placement picture, seed summary |
 | `make coverage` | the top-level testbench instrumented for line coverage, and the coverage report against 90 % |
+| `make netlist-smoke` | the top-level testbench on the synthesized netlist, for the cases in `NETLIST_CASES` |
+| `make xcheck` | the four-state run of the synthesized netlist in Icarus, and the same run with an X planted on an input |
 | `make model` | both Murphi models (Debian's rumur, C at -O2 -mcx16); `make model-mutants` checks that each planted protocol fault is caught |
 | `make accuracy` | the accuracy run of the bit-exact model against double precision (`runs/accuracy/`) |
 
@@ -59,7 +61,8 @@ Other targets, run outside CI:
 The figures below come from the runs named with them. The RTL of commit
 e6f2970 is the one that the full-device figures (run 7), the testbench, unit,
 coverage and netlist figures come from, unless a row names another commit.
-Later commits change documents and records only.
+Later commits change documents, records, the Makefile and the netlist
+testbench shell only.
 
 ### Met
 
