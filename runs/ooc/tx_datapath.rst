@@ -226,3 +226,31 @@ Only the worst path of each clock is printed by nextpnr, so the slack
 histogram is the only view of the other endpoints. At 3b61447 on seed 1
 more than 200 endpoints had a slack below -0.49 ns. Hold was not checked, as
 before.
+
+6. Rerun at the released RTL
+============================
+
+The datapath was placed and routed alone again at commit e6f2970 (the RTL
+of full run 7) with the same command on seed 1, without the floorplan.
+Since 97344b8 every antenna takes its own registered copy of the core
+reset and of the table port. The run missed the target on both clocks, as
+the table below gives, so the figure of Section 5 no longer holds for this
+RTL.
+
+==========================  ====  ==============  ==================
+Version                     Seed  clk Fmax (MHz)  tbl_clk Fmax (MHz)
+==========================  ====  ==============  ==================
+local lines (97344b8)       1     173.82          157.13 (miss)
+released RTL (e6f2970)      1     149.75 (miss)   150.20 (miss)
+==========================  ====  ==============  ==================
+
+The unit uses 23,146 LUT4, 42,510 flip-flops, 128 DP16KD and 128
+MULT18X18D. The worst clk path is again the bank tag of the neighbour bus
+into the neighbour selection of a combiner (6.68 ns, 5.56 ns of it
+routing), the path that is also the worst clk_core path of seed 1 in full
+run 7 (6.99 ns). A registered copy of the tag in each combiner, with the
+selection moved one cycle earlier, is the fix; it was not made. The run
+was made once, on a machine shared with other jobs, so how much of the
+change since 97344b8 comes from placement and how much from the reset
+and port copies was not separated. The floorplanned run and seed 2 were
+not made.

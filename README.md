@@ -80,7 +80,6 @@ testbench shell only.
 | Netlist smoke test | 7 cases (smoke, both DAC B divider phases, core reset, CRC errors, swap boundary, lane delays) pass bit-exactly on the synthesized netlist at 115.54 cycles, as on the RTL | `make netlist-smoke`, `runs/netlist/record.rst` |
 | Four-state run (Icarus, netlist) | no driven control or data output is X or Z in 12,800 samples from the DAC reset release to 14.96 us; the check reports an X planted on a PA alarm input | `make xcheck`, `runs/netlist/record.rst` |
 | Units alone at 164 MHz | predistorter 222.9 MHz, half-band 233.9 MHz, combiner 240.2 MHz (3 neighbours) and 210.9 MHz (4), link 186.3 MHz (clk_link) and 185.6 MHz (clk_core), DAC transmitters 373.0 MHz and 224.7 MHz, register bus 189.4 MHz, correction file 190.3 MHz, table loader 289.6 MHz, all on seed 1, the three bus units at e6f2970 and the others at the commits their records name | `runs/ooc/` |
-| Whole datapath alone at 164 MHz | 173.8 MHz on seed 1, 169.6 MHz with the floorplan regions | `runs/ooc/tx_datapath.rst` |
 | Full device, every clock and hold in nextpnr's model | the committed seed 1 and seed 2 of run 7 meet every clock with no allow-fail option: clk_core 143.14 and 137.99 MHz, clk_link 170.97 and 177.53 MHz, clk_dacb 183.72 and 186.92 MHz, clk_obs 768.64 and 839.63 MHz, clk_bus 145.54 and 139.80 MHz; no hold violation (known issue 1); seeds 3 and 4 in known issue 2 | `runs/full/run7.rst` |
 | Crossings | the worst routed path of every crossing is within its bound on every finished seed of run 7 | `scripts/pnr_summary.py`, `runs/full/run7.rst` |
 | Bitstream | the configuration of seed 1 packs with ecppack | `make release`, `runs/full/run7.rst` |
@@ -153,9 +152,14 @@ testbench shell only.
 10. **Icarus does not accept the RTL** (`swap_core.sv` line 116, variable
     indices into packed arrays in `correction_file.sv` and `table_loader.sv`),
     so the four-state run is made on the synthesized netlist only.
-11. **Table port clock alone.** The predistorter's table port misses 164 MHz
-    out of context (158.8 to 160.2 MHz); it runs on clk_bus at 125 MHz in
-    the design, where the full-device runs time it.
+11. **Whole datapath alone misses 164 MHz.** At e6f2970 the transmit
+    datapath alone reaches 149.75 MHz on seed 1 (clk_core target 122.88 MHz,
+    out-of-context target 164 MHz), against 173.82 MHz at 97344b8, limited
+    by the bank tag of the neighbour bus into a combiner's neighbour
+    selection (`runs/ooc/tx_datapath.rst`). The same path is the worst
+    clk_core path of seed 1 in full run 7, which meets at 143.14 MHz. The
+    table ports, on clk_bus at 125 MHz in the design, reach 150.20 MHz
+    alone, and the predistorter's port alone 158.8 to 160.2 MHz.
 12. **Planted-fault table order.** Rows M005 to M007 were drawn and run
     before they were committed, not after. M003 and M006 are equivalent and
     M005 does not build (`tests/mutants.tsv`).
