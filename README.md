@@ -108,10 +108,11 @@ testbench shell only.
 3. **`core_clock_stop` fails.** When clk_core stops for longer than the
    64-cycle time-out while the core PLL reports lock, the outputs mute and
    resume, but at a latency moved by the lost core cycles modulo 16 link
-   rows (+4 cycles for a stop of 321 reference periods). The elastic
-   buffer's fill check accepts any fill from 2 to 14 rows, and its read
-   timer is not re-phased to the link arrival, so the buffer runs on at the
-   new fill. A tight fill window or a running arrival check is the fix, to
+   rows (+4 cycles for a stop of 321 reference periods). Reading the
+   elastic buffer shows that its fill check accepts any fill from 2 to 14
+   rows and that its read timer is not re-phased to the link arrival, so
+   the buffer runs on at a new fill; this cause was not confirmed in a
+   waveform. A tight fill window or a running arrival check is the fix, to
    be designed against the drifting-clock cases. The case stays in the suite
    and is listed in `tb/top/known_failures.txt`, which `run.sh` reports as
    KNOWN FAIL. A real PLL drops its lock when its output stops, which resets
@@ -143,7 +144,7 @@ testbench shell only.
    reference loss two DAC samples start 1.4 and 3.4 ns before the transmit
    enable falls and finish after it; the testbench accepts them under the
    assumed DAC behaviour of specification Section 14. The netlist smoke test
-   runs 6 of the 52 cases, and the four-state run covers one power-up reset
+   runs 7 of the 52 cases, and the four-state run covers one power-up reset
    only.
 9. **Coverage limits.** Only line coverage was measured, not branch or
    expression coverage. Verilator counts a branch that ends in `return`
