@@ -37,6 +37,9 @@ mkdir -p "$out/logs" "$out/vectors" "$out/results"
 rm -f "$out"/results/*
 started=$SECONDS
 "$repo/flow/netlist.sh" "$json" "$out/crescent_dpd_netlist.v"
+# Pads take the project's model, which Verilator accepts (see pad_model.sv)
+sed -i 's/^\(  *\)TRELLIS_IO #(/\1netlist_pad #(/' "$out/crescent_dpd_netlist.v"
+grep -qE "^ +TRELLIS_IO\b" "$out/crescent_dpd_netlist.v" && { echo "smoke.sh: a TRELLIS_IO was not renamed" >&2; exit 1; }
 
 echo "smoke.sh: building tb_top on the netlist"
 if ! verilator --binary --timing --timescale 1ns/1ps -j "${NETLIST_JOBS:-3}" --top-module tb_top \
@@ -44,7 +47,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j "${NETLIST_JOBS:-3}" --t
      --x-assign fast --x-initial fast -DNO_INCLUDES -CFLAGS -O1 -I"$top" -Mdir "$out/obj" \
      "$cells/ecp5/common_sim.vh" "$cells/ecp5/ccu2c_sim.vh" "$cells/simcells.v" \
      $(ls "$repo"/sim/ecp5/*.sv | sort) "$repo/rtl/control/control_pkg.sv" \
-     "$out/crescent_dpd_netlist.v" "$here/netlist_shell.sv" \
+     "$out/crescent_dpd_netlist.v" "$here/pad_model.sv" "$here/netlist_shell.sv" \
      "$top/link_bfm.sv" "$top/dac_monitor.sv" "$top/tb_top.sv" \
      "$repo/tb/models/sdram_model.sv" "$repo/tb/models/sdram_board.sv" "$repo/tb/models/adc_model.sv" \
      > "$out/logs/build.log" 2>&1; then
