@@ -28,72 +28,77 @@ module halfband (
   // ===========================================================================
   // Pair sequencer
   // ===========================================================================
-
   // The sequencer is kept in every antenna. The eight copies are identical,
   // and synthesis would otherwise merge them into one that drives the
-  // multipliers of both die halves.
+  // multipliers and history RAMs of both die halves.
+  //
+  // The history RAM is not cleared by a reset. write_addr restarts at zero,
+  // so {full, write_addr} counts the samples written since the reset, and a
+  // tap further back than that reads as zero through newer_live and
+  // older_live.
 
   logic       reading;
   logic [2:0] pair;
+  logic [3:0] write_addr;
+  logic       full;
+  logic       newer_live, older_live;
 
   (* keep *) always_ff @(posedge clk) begin
     if (rst) begin
-      reading <= 1'b0;
-      pair    <= '0;
+      reading    <= 1'b0;
+      pair       <= '0;
+      write_addr <= '0;
+      full       <= 1'b0;
+      newer_live <= 1'b0;
+      older_live <= 1'b0;
     end else if (in_valid) begin
-      reading <= 1'b1;
-      pair    <= '0;
+      reading    <= 1'b1;
+      pair       <= '0;
+      write_addr <= write_addr + 4'd1;
+      full       <= full || (write_addr == 4'd15);
+      newer_live <= 1'b1;
+      older_live <= full || (write_addr == 4'd15);
     end else if (reading) begin
-      reading <= (pair != 3'd7);
-      pair    <= pair + 3'd1;
+      reading    <= (pair != 3'd7);
+      pair       <= pair + 3'd1;
+      newer_live <= full || (4'(pair) + 4'd1 < write_addr);
+      older_live <= full || (4'd14 - 4'(pair) < write_addr);
     end
   end
 
-  // Rotate enables
-  // Every history word takes its own copy of the rotate enable, registered
-  // from the next sequencer state, so that it equals reading && pair != 7
-  // in every cycle. A single enable for all 512 history registers spread
-  // over the die and took 9 ns of routing. keep stops synthesis from
-  // merging the copies.
+  // Read addresses
+  // The addresses are computed from write_addr and pair rather than from
+  // their own value. Synthesis moves these registers into the RAM read
+  // ports, and a register that also fed itself would be left behind as a
+  // second copy.
 
-  logic [15:0] rotate;
+  logic [3:0] newer_addr, older_addr;
 
-  for (genvar w = 0; w < 16; w++) begin : rotate_copy
-    (* keep *) always_ff @(posedge clk)
-      rotate[w] <= !rst && (in_valid || (reading && pair < 3'd6));
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      newer_addr <= write_addr;
+      older_addr <= write_addr + 4'd1;
+    end else begin
+      newer_addr <= write_addr - 4'd2 - 4'(pair);
+      older_addr <= write_addr + 4'd1 + 4'(pair);
+    end
   end
 
   // ===========================================================================
   // Sample history
   // ===========================================================================
-  // front holds x[n] to x[n-7] and back holds x[n-8] to x[n-15]. Between two
-  // input samples front rotates towards front[0] and back towards back[7], so
-  // pair i (x[n-i], x[n-15+i]) is always read at front[0] and back[7]. After
-  // the seventh rotation front is one step short of its start, so the next
-  // sample only overwrites front[0], and back takes the displaced sample with
-  // a two-place shift.
+  // x[n] is written at write_addr, so pair i reads x[n-i] at newer_addr and
+  // x[n-15+i] at older_addr. The two asynchronous reads map to two copies
+  // of distributed RAM.
 
-  logic [7:0][31:0] front;
-  logic [7:0][31:0] back;
+  logic [31:0] history [16];
+  logic [31:0] newer, older;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      front <= '0;
-      back  <= '0;
-    end else if (in_valid) begin
-      front[0] <= in_data;
-      back[0]  <= front[0];
-      back[1]  <= back[7];
-      for (int k = 2; k < 8; k++) back[k] <= back[k-2];
-    end else begin
-      for (int k = 0; k < 7; k++)
-        if (rotate[k]) front[k] <= front[k+1];
-      if (rotate[7]) front[7] <= front[0];
-      for (int k = 1; k < 8; k++)
-        if (rotate[8 + k]) back[k] <= back[k-1];
-      if (rotate[8]) back[0] <= back[7];
-    end
-  end
+  always_ff @(posedge clk)
+    if (in_valid && !rst) history[write_addr] <= in_data;
+
+  assign newer = newer_live ? history[newer_addr] : '0;
+  assign older = older_live ? history[older_addr] : '0;
 
   // ===========================================================================
   // Symmetric pre-add
@@ -104,8 +109,8 @@ module halfband (
   logic                    sum_first, sum_last;
 
   always_ff @(posedge clk) begin
-    sum_i <= SUM_W'(signed'(front[0][31:16])) + SUM_W'(signed'(back[7][31:16]));
-    sum_q <= SUM_W'(signed'(front[0][15:0]))  + SUM_W'(signed'(back[7][15:0]));
+    sum_i <= SUM_W'(signed'(newer[31:16])) + SUM_W'(signed'(older[31:16]));
+    sum_q <= SUM_W'(signed'(newer[15:0]))  + SUM_W'(signed'(older[15:0]));
     coeff <= dpd_pkg::hb_coeff(int'(pair));
   end
 
@@ -178,9 +183,10 @@ module halfband (
   // Centre tap and flags
   // ===========================================================================
   // The flags of x[n] are needed after x[n+1] has arrived, so they are
-  // copied once more with the centre sample x[n-7]. The centre sample itself
-  // is copied again when z[2n] leaves, because x[n+1] replaces it before
-  // z[2n+1] is due.
+  // copied once more with the centre sample x[n-7], which is taken from the
+  // newer read of pair 7. The centre sample is copied again when z[2n]
+  // leaves, because the pair 7 read of x[n+1] replaces it before z[2n+1] is
+  // due.
 
   logic        held_tag, held_frame_start;
   logic        centre_tag, centre_frame_start;
@@ -208,7 +214,7 @@ module halfband (
   end
 
   always_ff @(posedge clk) begin
-    if (reading && pair == 3'd7) centre <= front[0];
+    if (reading && pair == 3'd7) centre <= newer;
     if (acc_done) odd_sample <= centre;
   end
 
