@@ -6,7 +6,9 @@
 
 Every line is a list of hexadecimal fields. Stimulus lines: "0 N" holds
 reset for N cycles, "1 N" leaves N idle cycles, "2 TAG FS D0..D7" drives one
-input sample (then seven idle cycles). Expected lines: "0" starts the output
+input sample (then seven idle cycles), "3 GAP TAG FS D0..D7" drives one
+input sample and then GAP - 1 idle cycles, so that a reset line after it is
+sampled GAP + 1 cycles after the sample. Expected lines: "0" starts the output
 of the segment after a reset, "2 TAG FS D0..D7" is one output sample. Data
 words are {I[15:0], Q[15:0]} of antennas 0 to 7.
 """
@@ -98,16 +100,28 @@ def segment(rng, length, kind):
     return i, q, tag, frame_start
 
 
-# kind, input samples, idle cycles before the first one, cut short by a reset,
-# idle cycles added at random between samples
+# kind, input samples, idle cycles before the first one, cycles from the last
+# sample to the reset that cuts the segment short (0 for none), idle cycles
+# added between samples (none, at random, or wide before every sample).
+# Segments without added idle cycles take a sample every eighth cycle, the
+# closest spacing allowed. Three resets land in the middle of the pair reads
+# (cycles 2 and 4) or between the two outputs of a pair (cycle 16), and the
+# segments after them start with stale extremes or random samples still in
+# the history. The first of these segments waits longer than a pair sequence
+# before its first sample, so that a sequence left running through the reset
+# would show as an output with no input.
 PLAN = (
-    ("random",      60, 0, False, False),
-    ("boundary",    80, 4, False, False),
-    ("overshoot",   80, 5, False, False),
-    ("random",      37, 3, True,  False),
-    ("extremes",    50, 7, False, False),
-    ("random_tags", 45, 1, True,  True),
-    ("random",      30, 2, False, True),
+    ("random",      60, 0, 0, None),
+    ("boundary",    80, 4, 0, None),
+    ("overshoot",   80, 5, 0, None),
+    ("random",      37, 3, 9, None),
+    ("extremes",    50, 7, 0, None),
+    ("random_tags", 45, 1, 9, "random"),
+    ("random",      30, 2, 0, "random"),
+    ("extremes",    40, 0, 4, None),
+    ("random",      10, 11, 16, None),
+    ("extremes",    12, 2, 2, None),
+    ("random",      24, 0, 0, "wide"),
 )
 
 
@@ -130,10 +144,14 @@ def main():
     stimulus, expected = [], []
     saturated_high = saturated_low = 0
     edges = set()
-    gap_count = 0
+    gap_count = wide_count = 0
 
+    previous_cut = 0
     for kind, length, lead, cut, gaps in PLAN:
-        stimulus.append(f"0 {3 + int(rng.integers(0, 4)):x}")
+        reset_cycles = 3 + int(rng.integers(0, 4))
+        if previous_cut and previous_cut < 9:
+            reset_cycles = 1
+        stimulus.append(f"0 {reset_cycles:x}")
         expected.append("0")
         if lead:
             stimulus.append(f"1 {lead:x}")
@@ -154,23 +172,30 @@ def main():
 
         for n in range(length):
             words = " ".join(word(i[a, n], q[a, n]) for a in range(ANTENNAS))
-            stimulus.append(f"2 {tag[n]:x} {frame_start[n]:x} {words}")
-            if gaps and rng.random() < 0.5:
+            if cut and cut != 9 and n == length - 1:
+                stimulus.append(f"3 {cut - 1:x} {tag[n]:x} {frame_start[n]:x} {words}")
+            else:
+                stimulus.append(f"2 {tag[n]:x} {frame_start[n]:x} {words}")
+            if gaps == "random" and rng.random() < 0.5:
                 stimulus.append(f"1 {int(rng.integers(1, 10)):x}")
                 gap_count += 1
+            elif gaps == "wide" and n < length - 1:
+                stimulus.append(f"1 {int(rng.integers(20, 120)):x}")
+                wide_count += 1
         for m in range(2 * length):
             words = " ".join(word(z_i[a, m], z_q[a, m]) for a in range(ANTENNAS))
             expected.append(f"2 {tag[m // 2]:x} {frame_start[m // 2]:x} {words}")
 
         if not cut:
             stimulus.append(f"1 {DRAIN:x}")
+        previous_cut = cut
 
     missing = {FULL_SCALE, FULL_SCALE + 1, -FULL_SCALE, -FULL_SCALE - 1, -FULL_SCALE - 2} - edges
     if missing:
         sys.exit(f"gen_vectors: saturation edges not reached: {sorted(missing)}")
-    if saturated_high < 10 or saturated_low < 10 or gap_count < 10:
+    if saturated_high < 10 or saturated_low < 10 or gap_count < 10 or wide_count < 10:
         sys.exit(f"gen_vectors: weak coverage ({saturated_high} high and {saturated_low} low "
-                 f"saturated outputs, {gap_count} gaps)")
+                 f"saturated outputs, {gap_count} gaps, {wide_count} wide gaps)")
 
     (args.out / "stimulus.txt").write_text("\n".join(stimulus) + "\n")
     (args.out / "expected.txt").write_text("\n".join(expected) + "\n")

@@ -90,7 +90,7 @@ module tb_halfband;
   logic stimulus_done = 1'b0;
 
   initial begin
-    int               file, kind, count, value;
+    int               file, kind, count, value, gap;
     logic [7:0][31:0] words;
 
     #1;
@@ -110,7 +110,10 @@ module tb_halfband;
           if ($fscanf(file, "%h", count) != 1) $fatal(1, "tb: short idle line");
           repeat (count) @(negedge clk);
         end
-        2: begin
+        2, 3: begin
+          gap = INPUT_CADENCE;
+          if (kind == 3 && $fscanf(file, "%h", gap) != 1) $fatal(1, "tb: short sample line");
+          if (gap < 1) $fatal(1, "tb: sample gap %0d", gap);
           if ($fscanf(file, "%h", value) != 1) $fatal(1, "tb: short sample line");
           in_tag = value[0];
           if ($fscanf(file, "%h", value) != 1) $fatal(1, "tb: short sample line");
@@ -124,7 +127,7 @@ module tb_halfband;
           in_tag         = 1'bx;
           in_frame_start = 1'bx;
           in_data        = 'x;
-          repeat (INPUT_CADENCE - 1) @(negedge clk);
+          repeat (gap - 1) @(negedge clk);
         end
         default: $fatal(1, "tb: unknown stimulus kind %0d", kind);
       endcase
@@ -139,6 +142,7 @@ module tb_halfband;
   // ===========================================================================
 
   int cycle, next, errors, checked, flushed, segment_outputs;
+  int segment, segment_errors;
   int arrivals[$];
   logic in_reset = 1'b0;
 
@@ -149,10 +153,13 @@ module tb_halfband;
     checked = 0;
     flushed = 0;
     segment_outputs = 0;
+    segment = -1;
+    segment_errors = 0;
   end
 
   task automatic fail(input string text);
     errors++;
+    segment_errors++;
     if (errors <= 10) $display("tb: cycle %0d: %s", cycle, text);
   endtask
 
@@ -198,6 +205,9 @@ module tb_halfband;
 
     // A reset drops the rest of the segment in flight
     if (rst && !in_reset) begin
+      if (segment_errors != 0) $display("tb: segment %0d: %0d errors", segment, segment_errors);
+      segment++;
+      segment_errors = 0;
       while (next < expected_kind.size() && expected_kind[next] != 0) begin
         next++;
         flushed++;
@@ -222,6 +232,7 @@ module tb_halfband;
     if (next != expected_kind.size())
       fail($sformatf("%0d expected lines not reached", expected_kind.size() - next));
     if (checked == 0) fail("no output checked");
+    if (segment_errors != 0) $display("tb: segment %0d: %0d errors", segment, segment_errors);
     if (errors != 0) $fatal(1, "tb_halfband: FAIL, %0d errors", errors);
     $display("tb_halfband: PASS, %0d outputs checked, %0d flushed by reset, latency %0d",
              checked, flushed, latency);
