@@ -79,10 +79,56 @@ registers in the DSP (7b21fe3)        2     245.28      824
 The first two rows are of an uncommitted version that preceded the first
 commit of the unit.
 
-4. Not checked
+4. History in distributed RAM
+=============================
+
+The 16-sample history was held in two banks of eight 32-bit registers that
+rotated between input samples, each bank with its own rotate enables. It now
+sits in a 16-word RAM with a synchronous write and two asynchronous reads,
+which synthesis maps to two copies of eight TRELLIS_DPR16X4. A write pointer
+and two read addresses derived from it and the pair counter replace the
+rotation. The RAM is not cleared by a reset. The samples written since the
+reset are counted instead, and a tap further back than that count is forced
+to zero ahead of the pre-add, so the output after a reset is unchanged. The
+LATENCY stays at 14 cycles, and the unit testbench passes, including the
+added cases for resets during the pair reads and for widely spaced inputs.
+
+The unit was run with ``flow/ooc.sh halfband 164 OUTDIR SEED
+rtl/common/dpd_pkg.sv rtl/datapath/predistorter_mult.sv
+rtl/datapath/halfband.sv`` at commit 24c01aa (before) and 319d877 (after).
+The counts are those of nextpnr's utilisation report.
+
+============  ====  ==========  ==========  ============  ============
+Version       Seed  Fmax (MHz)  Flip-flops  TRELLIS_COMB  TRELLIS_RAMW
+============  ====  ==========  ==========  ============  ============
+registers     1     231.54      840         640           0
+registers     2     230.47      840         640           0
+RAM           1     219.49      327         551           16
+RAM           2     214.22      327         551           16
+============  ====  ==========  ==========  ============  ============
+
+The worst path now runs from a read address through the RAM, the zero
+forcing and the 17-bit pre-add into ``sum_i`` (seed 2 shown, 4.67 ns). It
+leaves 1.4 ns of slack at 164 MHz. On seed 2 the unit falls short of
+218.7 MHz, a third above its clock.
+
+.. code-block:: text
+
+   clk-to-q  0.40  0.40 Source full_LUT4_D_Z_LUT4_Z_1_D_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI_Q_TRELLIS_FF_Q_2.Q
+   routing   0.89  1.28 Net full_LUT4_D_Z_LUT4_Z_1_D_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI_Q[3] (69,56) -> (71,57)
+   logic     0.18  1.46 Source history.0.4$DPRAM_COMB3.F
+   routing   1.00  2.46 Net history.0.4_DO_3[0] (71,57) -> (70,62)
+   logic     0.18  2.64 Source newer_LUT4_Z_3.F
+   routing   0.89  3.53 Net newer[19] (70,62) -> (70,59)
+   Info: 1.77 ns logic, 2.89 ns routing
+   Info: Max frequency for clock 'clk': 214.22 MHz (PASS at 164.00 MHz)
+
+5. Not checked
 ==============
 
 The unit testbench simulates the behavioural branch of the multiplier
 wrapper. The MULT18X18D instance with internal registers that synthesis
 uses has not been simulated, and its timing is nextpnr's model of those
-registers. The floorplanned full-device run has not been made.
+registers. The floorplanned full-device run has not been made. The
+TRELLIS_DPR16X4 mapping of the history has been simulated only as RTL, not
+as a netlist.
