@@ -226,12 +226,11 @@ module predistorter (
   end
 
   // Basis samples x, c, p, q, aligned and carried to the history push
-  logic [2:0][3:0][31:0] basis_slot;
+  logic [1:0][3:0][31:0] basis_slot;
 
   always_ff @(posedge clk) begin
     if (step[12]) basis_slot[0] <= {q_re, q_im, p_re, p_im, c_slot[2], x_slot[2]};
     if (step[16]) basis_slot[1] <= basis_slot[0];
-    if (step[20]) basis_slot[2] <= basis_slot[1];
   end
 
   // ===========================================================================
@@ -326,15 +325,22 @@ module predistorter (
   // Lag history
   // ===========================================================================
   // Addresses are pushed at step 26 and read at steps 27 to 30. Basis
-  // samples go to small RAMs in the MACs at steps 21 and 22, eight slots per
-  // source, and are read at steps 28 to 31. The writes of the next two
-  // samples land in the slots of lags 7 and 6, which are never read. filled
-  // counts the samples since reset, so that lags reaching back before it
-  // read as zero.
+  // samples go to small RAMs in the MACs at steps 17 and 18, eight slots per
+  // source, and are read at steps 32 to 35. By then the next four samples
+  // have written the slots of lags 7 to 4, which are never read, and the
+  // fifth writes no earlier than step 37. filled counts the earlier samples
+  // since reset, up to three, so that lags reaching back before the first
+  // sample read as zero.
+  //
+  // write_slot and filled move on while a sample waits for its read, so
+  // each sample takes its own copy at step 19 and carries it in
+  // history_slot and history_filled, one copy per four steps like x_slot.
 
   logic [3:0][7:0]      address_history_x, address_history_c;
   logic [2:0]           write_slot;
-  logic [2:0]           filled;
+  logic [1:0]           filled;
+  logic [2:0][2:0]      history_slot;
+  logic [2:0][1:0]      history_filled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -350,9 +356,24 @@ module predistorter (
     if (rst) begin
       write_slot <= '0;
       filled     <= '0;
-    end else if (step[23]) begin
+    end else if (step[19]) begin
       write_slot <= write_slot + 3'd1;
-      if (filled != 3'd4) filled <= filled + 3'd1;
+      if (filled != 2'd3) filled <= filled + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[19]) begin
+      history_slot[0]   <= write_slot;
+      history_filled[0] <= filled;
+    end
+    if (step[23]) begin
+      history_slot[1]   <= history_slot[0];
+      history_filled[1] <= history_filled[0];
+    end
+    if (step[27]) begin
+      history_slot[2]   <= history_slot[1];
+      history_filled[2] <= history_filled[1];
     end
   end
 
@@ -386,7 +407,7 @@ module predistorter (
     logic [31:0]      basis_pick;
     logic [31:0]      history_xc [16];
     logic [31:0]      history_pq [16];
-    logic [4:0][31:0] basis_chain;
+    logic [31:0]      basis_word;
     logic [33:0]      entry_head;
     logic signed [16:0] gain_re, gain_im;
     logic signed [15:0] basis_re, basis_im;
@@ -397,7 +418,7 @@ module predistorter (
     logic signed [33:0] k1_q, k2_q, k3_q;
     logic signed [34:0] term_re, term_im;
     logic signed [ACC_W-1:0] acc_re, acc_im;
-    logic [38:21]     mac_step;
+    logic [38:17]     mac_step;
     logic [31:26]     mac_tag;
     logic             mac_rst;
 
@@ -409,7 +430,7 @@ module predistorter (
 
     (* keep *) always_ff @(posedge clk) begin
       if (mac_rst) mac_step <= '0;
-      else         mac_step <= {mac_step[37:21], step[20]};
+      else         mac_step <= {mac_step[37:17], step[16]};
     end
 
     (* keep *) always_ff @(posedge clk) begin
@@ -438,9 +459,9 @@ module predistorter (
       logic [3:0] basis_config;
 
       assign address_load[j] = mac_tag[26] ? term_cfg[1][T][6:4] : term_cfg[0][T][6:4];
-      assign basis_config    = mac_tag[27] ? term_cfg[1][T][3:0] : term_cfg[0][T][3:0];
-      assign basis_load[j]   = {{1'b0, basis_config[3:2]} < filled, basis_config[1:0],
-                                write_slot - 3'd1 - {1'b0, basis_config[3:2]}};
+      assign basis_config    = mac_tag[31] ? term_cfg[1][T][3:0] : term_cfg[0][T][3:0];
+      assign basis_load[j]   = {basis_config[3:2] <= history_filled[2], basis_config[1:0],
+                                history_slot[2] - {1'b0, basis_config[3:2]}};
 
       always_ff @(posedge clk) begin
         if (mac_step[28+j]) read_addr <= {mac_tag[28+j], address_pick_q};
@@ -471,20 +492,20 @@ module predistorter (
 
     // Basis history
     always_ff @(posedge clk) begin
-      if (mac_step[21]) begin
-        history_xc[{1'b0, write_slot}] <= basis_slot[2][0];
-        history_pq[{1'b0, write_slot}] <= basis_slot[2][2];
-      end else if (mac_step[22]) begin
-        history_xc[{1'b1, write_slot}] <= basis_slot[2][1];
-        history_pq[{1'b1, write_slot}] <= basis_slot[2][3];
+      if (mac_step[17]) begin
+        history_xc[{1'b0, write_slot}] <= basis_slot[1][0];
+        history_pq[{1'b0, write_slot}] <= basis_slot[1][2];
+      end else if (mac_step[18]) begin
+        history_xc[{1'b1, write_slot}] <= basis_slot[1][1];
+        history_pq[{1'b1, write_slot}] <= basis_slot[1][3];
       end
     end
 
-    // Basis samples at steps 28 to 31, delayed to meet their entries. Each
-    // term's slot, source and lag check are worked out at step 27 and
-    // rotate through a register.
+    // Basis samples are read at steps 32 to 35 and meet their entries in the
+    // next cycle. Each term's slot, source and lag check are worked out at
+    // step 31 and rotate through a register.
     always_ff @(posedge clk) begin
-      if (mac_step[27]) basis_configs <= basis_load;
+      if (mac_step[31]) basis_configs <= basis_load;
       else          basis_configs <= {6'd0, basis_configs[3:1]};
     end
 
@@ -492,14 +513,13 @@ module predistorter (
                                             : history_xc[{basis_configs[0][3], basis_configs[0][2:0]}];
 
     always_ff @(posedge clk) begin
-      basis_chain[0]   <= basis_configs[0][5] ? basis_pick : '0;
-      basis_chain[4:1] <= basis_chain[3:0];
+      basis_word <= basis_configs[0][5] ? basis_pick : '0;
     end
 
     assign gain_re  = entry_head[33:17];
     assign gain_im  = entry_head[16:0];
-    assign basis_re = basis_chain[4][31:16];
-    assign basis_im = basis_chain[4][15:0];
+    assign basis_re = basis_word[31:16];
+    assign basis_im = basis_word[15:0];
 
     // Pre-adds
     always_ff @(posedge clk) begin

@@ -182,6 +182,23 @@ class Vectors:
         return gains, shifts
 
 
+# Uneven spacing, and swaps with samples exactly four cycles apart. A basis
+# read that took the shared slot counter instead of the sample's own slot
+# would be off by the number of samples written since, which changes with
+# the spacing.
+SPACING = (4, 5, 7, 4, 4, 6, 4, 8, 5, 4, 4, 4, 11, 4, 5, 4)
+
+
+def spacing(v):
+    for run in range(12):
+        tag = run % 2
+        for index in range(run % 5 + 1):
+            gap = SPACING[(run + index) % len(SPACING)] - 1
+            last = index == run % 5
+            x, c = v.draw_pair("mixed")
+            v.sample(tag, False, x, c, 3 if last else gap)
+
+
 def build(seed):
     rng = np.random.default_rng(seed)
     v = Vectors(rng)
@@ -210,6 +227,7 @@ def build(seed):
     v.set_envelope(0, *v.random_envelope())
     v.stream(100, 1, gaps=True)
     v.wait_table()
+    spacing(v)
     v.stream(150, 0, level="mixed", frame_first=True)
 
     # Copy of the active bank into the shadow bank, two terms left out
