@@ -41,16 +41,14 @@ module predistorter (
   // Step strobes
   // ===========================================================================
   // step[k] is in_valid delayed by k cycles and marks the cycle in which the
-  // sample entered k cycles ago is at pipeline step k. tag_line and
-  // frame_line carry the flags alongside and are read only with a strobe.
+  // sample entered k cycles ago is at pipeline step k. Like x_slot, each
+  // copy of tag_slot and frame_slot holds the flags of one sample, copy n
+  // for steps 4n+1 to 4n+4, and is read only with a strobe.
 
-  logic [LATENCY:0]   step;
-  logic [LATENCY-1:0] tag_line;
-  logic [LATENCY-1:0] frame_line;
+  logic [LATENCY:0] step;
+  logic [10:0]      tag_slot, frame_slot;
 
-  assign step[0]       = in_valid;
-  assign tag_line[0]   = in_tag;
-  assign frame_line[0] = in_frame_start;
+  assign step[0] = in_valid;
 
   always_ff @(posedge clk) begin
     if (rst) step[LATENCY:1] <= '0;
@@ -58,8 +56,16 @@ module predistorter (
   end
 
   always_ff @(posedge clk) begin
-    tag_line[LATENCY-1:1]   <= tag_line[LATENCY-2:0];
-    frame_line[LATENCY-1:1] <= frame_line[LATENCY-2:0];
+    if (step[0]) begin
+      tag_slot[0]   <= in_tag;
+      frame_slot[0] <= in_frame_start;
+    end
+    for (int n = 1; n < 11; n++) begin
+      if (step[4*n]) begin
+        tag_slot[n]   <= tag_slot[n-1];
+        frame_slot[n] <= frame_slot[n-1];
+      end
+    end
   end
 
   function automatic logic signed [15:0] clamp16(input logic signed [23:0] value);
@@ -280,7 +286,7 @@ module predistorter (
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    envelope_tag <= {envelope_tag[22:20], tag_line[19]};
+    envelope_tag <= {envelope_tag[22:20], tag_slot[4]};
   end
 
   // Gain select copies
@@ -292,7 +298,7 @@ module predistorter (
 
   (* keep *) always_ff @(posedge clk) begin
     gain_step <= rst ? 1'b0 : step[19];
-    gain_tag  <= {envelope_tag[20], tag_line[19]};
+    gain_tag  <= {envelope_tag[20], tag_slot[4]};
   end
 
   assign gain_x  = gain_tag[0]      ? env_gain[1][0]  : env_gain[0][0];
@@ -434,7 +440,7 @@ module predistorter (
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      mac_tag <= {mac_tag[30:26], tag_line[25]};
+      mac_tag <= {mac_tag[30:26], tag_slot[6]};
     end
 
     // Addresses at steps 27 to 30. The envelope fields of the four terms
@@ -590,8 +596,8 @@ module predistorter (
       out_tag         <= 1'b0;
       out_frame_start <= 1'b0;
     end else if (step[43]) begin
-      out_tag         <= tag_line[43];
-      out_frame_start <= frame_line[43];
+      out_tag         <= tag_slot[10];
+      out_frame_start <= frame_slot[10];
     end
   end
 
