@@ -59,10 +59,9 @@ DP16KD output register (port A)    31-34   EBR read to the entry registers
 
 The per-term ``read_addr`` register is the EBR end of the address hop, and
 the pre-add registers ahead of the three MAC multipliers are the DSP end of
-the entry hop. They were already present. The basis samples are read three
-steps later from the distributed RAM (steps 28 to 31), so the writes of the
-next two samples land in the slots of lags 7 and 6, neither of which is
-read.
+the entry hop. They were already present. At 3b61447 the basis samples were
+read from the distributed RAM at steps 28 to 31 and delayed to meet their
+entries. Section 6 moves that read to steps 32 to 35.
 
 The table blocks are instantiated as DP16KD, because synthesis infers them
 with the output register off. The simulation branch of
@@ -202,7 +201,107 @@ saturation beside the shift (b9a1587)            215.15   209.16   not run
 local step and tag lines (97344b8)               222.92   233.70   225.17
 ===============================================  =======  =======  =======
 
-6. Not checked
+6. Basis history retiming
+=========================
+
+The basis samples x, c, p and q used to travel from step 12 to step 21 in
+three 128-bit registers (``basis_slot``), were written to the history RAMs
+at steps 21 and 22 and read at steps 28 to 31, and then passed through four
+32-bit stages in each MAC (``basis_chain``) to meet their table entries at
+step 33+j. These registers held nothing but delay. At 762e311 the history
+is written at steps 17 and 18 from ``basis_slot[1]`` and read at steps 32
+to 35 straight into the MAC operand register ``basis_word``.
+``basis_slot[2]`` and the four stages of each MAC were removed. LATENCY is
+still 44.
+
+Each source still has eight slots. Because samples are at least four cycles
+apart, samples n+1 to n+4 have written the slots of lags 7 to 4 of sample n
+by its last read (step 35), and sample n+5 writes no earlier than step 37 of
+sample n. Only lags 0 to 3 are read. The shared ``write_slot`` and
+``filled`` now advance between the write and the read of a sample, so each
+sample takes its own copy of both at step 19 and carries it in
+``history_slot`` and ``history_filled`` (three holding registers of four
+steps each, like ``x_slot``). ``filled`` now counts the earlier samples up
+to three, and a lag beyond it reads as zero as before. The basis fields of
+the term configuration are read at step 31 instead of step 27, with the
+sample's own tag. The swap drain covers the whole datapath, so that bank is
+static at both steps.
+
+At b905450 the 44-deep tag and frame lines were replaced in the same way
+by eleven holding registers each (``tag_slot``, ``frame_slot``), loaded by
+the strobes of steps 0, 4, ... 40. The local tag copies of the envelope
+stage and the MACs now load from ``tag_slot[4]`` and ``tag_slot[6]``.
+
+The cells of one antenna from the synthesis step of ``flow/ooc.sh``, and the
+whole design from ``make synth``, are given below for the commit before the
+change (24c01aa) and after each step.
+
+==================================  =======  =======  =========
+Cells                               24c01aa  762e311  b905450
+==================================  =======  =======  =========
+TRELLIS_FF, one antenna             3,605    3,243    3,186
+LUT4, one antenna                   1,848    1,838    1,842
+CCU2C, one antenna                  595      595      595
+TRELLIS_DPR16X4, one antenna        32       32       32
+TRELLIS_FF, whole design            58,874   55,978   55,802
+LUT4, whole design                  30,718   30,701   30,676
+TRELLIS_DPR16X4, whole design       343      343      343
+==================================  =======  =======  =========
+
+In the whole design the eight antennas receive the same strobe, tag and
+frame inputs, and synthesis already merges part of their tag and frame
+lines, which is why the second step saves less there than eight times its
+count in one antenna.
+
+The out-of-context runs used ``flow/ooc.sh predistorter 164 OUTDIR SEED``
+on the four files of Section 1, with seeds 1 to 5 for every version. The
+core clock Fmax in MHz is given below.
+
+====  =======  =======  =========
+Seed  24c01aa  762e311  b905450
+====  =======  =======  =========
+1     231.11   232.07   206.48
+2     221.04   222.72   230.31
+3     229.20   222.42   214.41
+4     228.78   230.68   233.75
+5     227.43   215.47   221.34
+====  =======  =======  =========
+
+The worst clk path of every run lies in logic that was not changed. It is
+the cross-product sum (``conjugate[n].sum``) or the envelope shift
+(``shift`` to ``shifted``, or ``envelope_step`` to ``overflow_mask``),
+between 4.28 and 4.84 ns, and the spread between seeds comes from their
+placement. Seed 1 of b905450 is shown, with the LUT chain shortened.
+
+.. code-block:: text
+
+   clk-to-q  0.40  0.40 Source shift_TRELLIS_FF_Q.Q
+   routing   1.11  1.50 Net shift[0] (62,59) -> (68,59)
+   ...
+   routing   0.66  4.55 Net shifted_TRELLIS_FF_Q_DI_LUT4_Z_6_D[3] (70,56) -> (69,56)
+   setup     0.00  4.84 Source shifted_TRELLIS_FF_Q_7.DI
+
+The lowest figure falls from 221.04 to 215.47 and then 206.48 MHz. Against
+the figures of 97344b8 in Section 1, seeds 2 and 3 of 762e311 and seeds 1
+and 3 of b905450 are lower. Every run still clears the 164 MHz target by
+more than 40 MHz. tbl_clk misses 164 MHz on every run as before (157.13 to
+160.08 MHz).
+
+Both unit testbenches pass at both commits. The unit program gained a part
+with samples 4, 5, 7, 4, 4, 6, ... cycles apart and bank changes with
+samples exactly four cycles apart. A copy of the design whose read slot
+came from the shared ``write_slot`` at step 31 (``write_slot - 3 - lag``,
+which is right only while samples stay four cycles apart) failed the unit
+testbench with 129 mismatched samples, six of them in that part. Beside
+the testbenches, a cycle-by-cycle comparison of every output of the old and
+new module was run on 400,000 samples with uneven spacing, random tags, bank
+rewrites and resets in mid-traffic, on three seeds, with no difference, and
+it reported the planted fault above. That comparison is not kept in the
+repository, because it needs the previous RTL. The whole top-level
+testbench (``tb/top/run.sh OUTDIR``) passes at both commits, 75 cases with
+no failure and no known failure.
+
+7. Not checked
 ==============
 
 The synthesized netlist was not simulated, because the ECP5 cell library of
@@ -210,3 +309,6 @@ the synthesis tool has no behavioural model of DP16KD or MULT18X18D. The
 instantiated DP16KD was therefore checked only against the inferred one in
 the netlist, and the two-cycle read of its output register only in the
 simulation model. The floorplanned full-device run was not part of this run.
+The retiming of Section 6 was not placed in the full device either, so its
+effect on the tile count and the placement of the complete tile is not
+known yet.
