@@ -112,20 +112,20 @@ module power_monitor (
 
   for (genvar h = 0; h < 2; h++) begin : half
 
-    // Sample copy, turns and limit
-    // The half takes its four words at the load, and squares one antenna
-    // per core cycle from the next cycle on. The lane packing can only be
-    // reached across the die, so the copy keeps that route free of logic.
-    logic [3:0][31:0] sample;
-    logic [1:0]       turn;
-    logic             turning;
-    tag_t             sample_tag, slot_tag;
-    logic [34:0]      limit;
-    logic             limit_enabled;
+    // Last word, turns and limit
+    // The half squares words 0 to 2 straight from the lane packing, which
+    // holds them until its next load. Word 3 is squared in the cycle after
+    // that load, so only it is copied.
+    logic [31:0] last_word;
+    logic [1:0]  turn;
+    logic        turning;
+    tag_t        sample_tag, slot_tag;
+    logic [34:0] limit;
+    logic        limit_enabled;
 
     (* keep *) always_ff @(posedge clk_core) begin
       if (tx_word_load) begin
-        sample     <= tx_word[4 * h +: 4];
+        last_word  <= tx_word[4 * h + 3];
         sample_tag <= '{1'b1, 4'd0, in_window, window_last, block_first};
       end
 
@@ -161,7 +161,14 @@ module power_monitor (
     logic signed [31:0] square_i, square_q;
     tag_t               tag_product_in, tag_product;
 
-    assign word     = sample[turn];
+    always_comb
+      case (turn)
+        2'd0:    word = tx_word[4 * h];
+        2'd1:    word = tx_word[4 * h + 1];
+        2'd2:    word = tx_word[4 * h + 2];
+        default: word = last_word;
+      endcase
+
     assign sample_i = word[31:16];
     assign sample_q = word[15:0];
 
@@ -210,21 +217,23 @@ module power_monitor (
     end
 
     // Running sums, peaks and block headroom
-    // The four antennas of the half rotate through one adder each. A sum
-    // and a peak return to zero at the end of the window and stay there
-    // outside windows, so the adders need no gate for the first sample.
+    // The four antennas of the half rotate through one adder each. Sums and
+    // peaks are zero outside windows and are cleared together once the
+    // last antenna of a window has been added, so the adders need no gate
+    // for the first sample.
     logic [3:0][51:0] sum;
     logic [3:0][31:0] peak;
     logic [3:0][35:0] headroom;
     logic [51:0]      sum_next;
     logic [31:0]      peak_next;
     logic [35:0]      headroom_base, headroom_next;
-    logic             restart, crossed;
+    logic             restart, window_done, crossed;
 
     logic             peak_below;
 
     assign sum_next      = sum[0] + 52'(power);
-    assign restart       = !tag_power.in_window || tag_power.window_last;
+    assign restart       = !tag_power.in_window;
+    assign window_done   = tag_power.valid && tag_power.window_last && tag_power.slot[3];
     assign headroom_next = headroom_base - 36'(power);
 
     // Written as a subtraction so that the comparison takes the carry chain.
@@ -236,10 +245,9 @@ module power_monitor (
     // latch cleared late in the block is not set again by the same block.
     assign crossed = !headroom_base[35] && headroom_next[35];
 
-    // The restart is a reset of the newest entry, so that it lands on the
-    // flip-flops' own reset instead of a gate per bit.
+    // Clears are resets of the flip-flops, which cost no gate per bit
     always_ff @(posedge clk_core)
-      if (core_rst) begin
+      if (core_rst || window_done) begin
         sum[2:0]  <= '0;
         peak[2:0] <= '0;
       end else if (tag_power.valid) begin
@@ -248,7 +256,7 @@ module power_monitor (
       end
 
     always_ff @(posedge clk_core)
-      if (core_rst || (tag_power.valid && restart)) begin
+      if (core_rst || window_done || (tag_power.valid && restart)) begin
         sum[3]  <= '0;
         peak[3] <= '0;
       end else if (tag_power.valid) begin
@@ -275,101 +283,81 @@ module power_monitor (
       assign overpower[4 * h + slot] = tag_power.slot[slot] && crossed && limit_enabled;
     end
 
-    // Finished windows
-    // The four finished sums wait in a chain and are shifted right by W one
-    // at a time, one bit per cycle after a fixed 8. That takes at most 56
-    // cycles, and the next window cannot end within 2^8 samples. The next
-    // window can open meanwhile, so the shift comes from the window that
-    // closed.
-    logic             push;
-    logic [3:0][51:0] finished_sum;
-    logic [3:0][31:0] finished_peak, mean_stage;
-    logic [1:0]       pushed, taken;
-    logic             start, finishing, loaded, take, store, ready;
+    // Results
+    // All four sums and peaks of a window are loaded in the cycle that adds
+    // its last antenna, so a core reset before it keeps the last results
+    // whole. The sums are then shifted right in place, one bit per cycle
+    // after a fixed 8, and the window count follows the last step. The
+    // finisher takes only the board reset, because a core reset in the
+    // middle of the shift would leave a mean half shifted.
+    logic [3:0][43:0] finished_sum;
+    logic [3:0][31:0] finished_peak;
+    logic             finishing, shifting, ready;
     logic [3:0]       steps;
-    logic             steps_done;
-    logic [43:0]      shifter;
-
-    assign push  = tag_power.valid && tag_power.window_last;
-    assign take  = finishing && !loaded;
-    assign store = finishing && loaded && steps_done;
 
     always_ff @(posedge clk_core) begin
-      if (push || take)
-        finished_sum <= {sum_next, finished_sum[3:1]};
-      if (push)
-        finished_peak <= {peak_next, finished_peak[3:1]};
-      if (take)
-        shifter <= finished_sum[0][51:8];
-      else if (loaded && !steps_done)
-        shifter <= shifter >> 1;
-      if (store)
-        mean_stage <= {shifter[31:0], mean_stage[3:1]};
+      if (window_done) begin
+        finished_sum  <= {sum_next[51:8], sum[3][51:8], sum[2][51:8], sum[1][51:8]};
+        finished_peak <= {peak_next, peak[3:1]};
+      end else if (shifting)
+        for (int antenna = 0; antenna < 4; antenna++)
+          finished_sum[antenna] <= finished_sum[antenna] >> 1;
     end
 
     (* keep *) always_ff @(posedge clk_core)
-      if (core_rst) begin
-        pushed    <= '0;
-        start     <= 1'b0;
+      if (core_board_rst) begin
         finishing <= 1'b0;
-        loaded    <= 1'b0;
-        taken     <= '0;
+        shifting  <= 1'b0;
         ready     <= 1'b0;
       end else begin
-        start <= push && pushed == 2'd3;
         ready <= 1'b0;
-        if (push)
-          pushed <= pushed + 2'd1;
-
-        if (start) begin
+        if (window_done) begin
           finishing <= 1'b1;
-          loaded    <= 1'b0;
-          taken     <= '0;
-        end else if (take) begin
-          loaded     <= 1'b1;
-          steps      <= 4'(window_closed - 5'd8);
-          steps_done <= window_closed == 5'd8;
-        end else if (loaded && !steps_done) begin
-          steps      <= steps - 4'd1;
-          steps_done <= steps == 4'd1;
-        end else if (store) begin
-          loaded <= 1'b0;
-          taken  <= taken + 2'd1;
-          if (taken == 2'd3) begin
-            finishing <= 1'b0;
-            ready     <= 1'b1;
-          end
+          shifting  <= window_closed != 5'd8;
+          steps     <= 4'(window_closed - 5'd9);
+        end else if (shifting) begin
+          steps    <= steps - 4'd1;
+          shifting <= steps != 4'd0;
+        end else if (finishing) begin
+          finishing <= 1'b0;
+          ready     <= 1'b1;
         end
       end
 
     assign half_ready[h]          = ready;
-    assign mean_power[4 * h +: 4] = mean_stage;
+    for (genvar antenna = 0; antenna < 4; antenna++) begin : result
+      assign mean_power[4 * h + antenna] = finished_sum[antenna][31:0];
+    end
     assign peak_power[4 * h +: 4] = finished_peak;
 
   end
 
   // ===========================================================================
-  // Result load
+  // Window count
   // ===========================================================================
-  // The count moves a cycle ahead of the load, so a copy taken at the load
-  // holds the count of the window that it belongs to.
+  // The count steps once the results of its window are final. results_load
+  // marks that cycle for the checks in the register unit.
 
   always_ff @(posedge clk_core)
-    if (core_board_rst)
+    if (core_board_rst) begin
       window_count <= '0;
-    else if (half_ready[0] && !core_rst)
-      window_count <= window_count + 16'd1;
-
-  always_ff @(posedge clk_core)
-    if (core_rst)
       results_load <= 1'b0;
-    else
+    end else begin
       results_load <= half_ready[0];
+      if (half_ready[0])
+        window_count <= window_count + 16'd1;
+    end
 
 `ifndef SYNTHESIS
   always @(posedge clk_core)
     if (half_ready[0] != half_ready[1])
       $error("power_monitor: the two halves finished a window in different cycles");
+
+  // Words 0 to 2 are read from the lane packing for three cycles after the
+  // load, so loads must be at least four cycles apart.
+  always @(posedge clk_core)
+    if (!core_rst && tx_word_load && half[0].turning && half[0].turn != 2'd3)
+      $error("power_monitor: words loaded again before the last turn");
 `endif
 
 endmodule

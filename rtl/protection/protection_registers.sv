@@ -47,7 +47,6 @@ module protection_registers
   localparam logic [4:0] WINDOW_RESET = 5'd14;
   localparam logic [4:0] WINDOW_MIN   = 5'd8;
   localparam logic [4:0] WINDOW_MAX   = 5'd20;
-  localparam int         RESULTS_W    = 16 + 2 * 8 * 32;
 
   // ===========================================================================
   // Core status synchronizers
@@ -197,44 +196,38 @@ module protection_registers
   // ===========================================================================
   // Power results
   // ===========================================================================
-  // The monitor holds its results for at least 2^8 output samples, and the
-  // crossing takes a few bus cycles, so a load always finds it free. The
-  // check below fails when that does not hold, for instance with the bus
-  // clock stopped across two window ends, and the load is then lost.
+  // The read path samples mean_power and peak_power straight from the
+  // monitor's clk_core registers. They change only in the cycles that load
+  // and shift a finished window, at most 13 core cycles, and then hold for at
+  // least 2^8 output samples. The count crosses afterwards, so a read that
+  // meets those cycles, or the new results before their count, is followed
+  // by a change of POWER_COUNT that the host sees when it reads the count
+  // again. The count is sent again whenever the handshake is free, which
+  // also repairs a transfer that a bus reset dropped.
 
-  logic                 results_busy, results_valid, results_seen;
-  logic [RESULTS_W-1:0] results;
-  logic [7:0][31:0]     mean_bus, peak_bus;
-  logic [15:0]          count_bus;
+  logic        count_valid, results_seen;
+  logic [15:0] count_bus;
 
   cdc_handshake #(
-    .WIDTH (RESULTS_W)
-  ) results_crossing (
+    .WIDTH (16)
+  ) count_crossing (
     .source_clk   (clk_core),
     .source_rst   (core_rst),
-    .source_valid (results_load),
-    .source_data  ({window_count, peak_power, mean_power}),
-    .source_busy  (results_busy),
+    .source_valid (1'b1),
+    .source_data  (window_count),
+    .source_busy  (),
     .target_clk   (clk_bus),
     .target_rst   (bus_rst),
-    .target_valid (results_valid),
-    .target_data  (results)
+    .target_valid (count_valid),
+    .target_data  (count_bus)
   );
-
-`ifndef SYNTHESIS
-  always @(posedge clk_core)
-    if (!core_rst && results_load && results_busy)
-      $error("protection_registers: power results loaded while the previous load is still crossing");
-`endif
 
   // Zero until the first window after the board reset ends
   always_ff @(posedge clk_bus)
     if (board_rst)
       results_seen <= 1'b0;
-    else if (results_valid)
+    else if (count_valid && count_bus != '0)
       results_seen <= 1'b1;
-
-  assign {count_bus, peak_bus, mean_bus} = results;
 
   // ===========================================================================
   // Interrupt
@@ -293,13 +286,14 @@ module protection_registers
   logic [1:0]  pick_group;
   logic [31:0] pick_mean, pick_peak, pick_register;
 
-  // The crossing's copy has no reset, so its fields are masked until the
-  // first transfer, after the selection where the mask costs least.
+  // The result registers have no reset, so they are masked until the first
+  // window ends. mean_power and peak_power come from clk_core, and the
+  // paths from them to pick_mean and pick_peak are not timed.
   always_ff @(posedge clk_bus) begin
     pick_mine  <= read_mine;
     pick_group <= read_index[4:3];
-    pick_mean  <= results_seen ? mean_bus[read_index[2:0]] : '0;
-    pick_peak  <= results_seen ? peak_bus[read_index[2:0]] : '0;
+    pick_mean  <= results_seen ? mean_power[read_index[2:0]] : '0;
+    pick_peak  <= results_seen ? peak_power[read_index[2:0]] : '0;
     case (read_index)
       ADDRESS_POWER_CONTROL[4:0]:       pick_register <= {27'd0, window};
       ADDRESS_POWER_COUNT[4:0]:         pick_register <= results_seen ? {16'd0, count_bus} : '0;
@@ -310,6 +304,52 @@ module protection_registers
       default:                          pick_register <= '0;
     endcase
   end
+
+`ifndef SYNTHESIS
+  // Count bracket check
+  // A result sampled while the results move, or before their count has
+  // crossed, must be followed by a new POWER_COUNT at the next read of the
+  // count. Otherwise a host that reads the count before and after the
+  // results takes a wrong value for a good one. A change since the last
+  // bus edge counts as moving, since it may be caught half way in hardware.
+  /* verilator lint_off BLKSEQ */
+  /* verilator lint_off PROCASSINIT */
+  logic             settled = 1'b1;
+  realtime          change_time = 0.0, edge_time = 0.0;
+  logic [7:0][31:0] mean_last, peak_last;
+  logic             request_last = 1'b0;
+  logic             suspect = 1'b0;
+  logic [15:0]      suspect_count;
+
+  always @(posedge clk_core) begin
+    if (mean_power !== mean_last || peak_power !== peak_last) begin
+      settled     = 1'b0;
+      change_time = $realtime;
+    end
+    if (results_load)
+      settled = 1'b1;
+    mean_last <= mean_power;
+    peak_last <= peak_power;
+  end
+
+  always @(posedge clk_bus) begin
+    request_last <= read_request;
+    if (request_last && read_mine && results_seen) begin
+      if (read_index[4] && (!settled || change_time > edge_time || window_count !== count_bus)) begin
+        suspect       <= 1'b1;
+        suspect_count <= count_bus;
+      end
+      if (read_index == ADDRESS_POWER_COUNT[4:0]) begin
+        suspect <= 1'b0;
+        if (suspect && count_bus == suspect_count)
+          $error("protection_registers: power result read across a window end with POWER_COUNT unchanged");
+      end
+    end
+    edge_time = $realtime;
+  end
+  /* verilator lint_on PROCASSINIT */
+  /* verilator lint_on BLKSEQ */
+`endif
 
   always_ff @(posedge clk_bus)
     if (!pick_mine)

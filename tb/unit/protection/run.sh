@@ -35,16 +35,16 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal --top-module tb_
 timeout 600 "$out/obj/Vtb_protection" | tee "$out/sim.log"
 grep -q "^tb_protection: PASS" "$out/sim.log"
 
-# The power-result crossing check must fire with the bus clock stopped
-# across two window ends.
-if timeout 120 "$out/obj/Vtb_protection" +fire_stability > "$out/stability.log" 2>&1; then
+# The count bracket check must fire on a result read that the count does
+# not bracket.
+if timeout 120 "$out/obj/Vtb_protection" +fire_bracket > "$out/bracket.log" 2>&1; then
   rc=0
 else
   rc=$?
 fi
-grep -q "power results loaded while the previous load is still crossing" "$out/stability.log" \
-  || { echo "run.sh: the stability check did not fire (exit $rc)" >&2; tail -n 5 "$out/stability.log" >&2; exit 1; }
-echo "tb_protection: stability check fired as expected (exit $rc)"
+grep -q "power result read across a window end with POWER_COUNT unchanged" "$out/bracket.log" \
+  || { echo "run.sh: the bracket check did not fire (exit $rc)" >&2; tail -n 5 "$out/bracket.log" >&2; exit 1; }
+echo "tb_protection: bracket check fired as expected (exit $rc)"
 
 # Four-state run for unknown outputs after reset, and once with an unknown
 # alarm input, which must fail

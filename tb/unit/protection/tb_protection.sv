@@ -478,8 +478,8 @@ module tb_protection;
   logic [31:0] value;
 
   initial begin
-    if ($test$plusargs("fire_stability")) begin
-      fire_stability();
+    if ($test$plusargs("fire_bracket")) begin
+      fire_bracket();
       $finish;
     end
 
@@ -686,21 +686,29 @@ module tb_protection;
     $finish;
   end
 
-  // With the bus clock stopped across two window ends the second load finds
-  // the crossing busy, and the check in protection_registers must fire.
-  task automatic fire_stability();
+  // A host faster than the register port: a mean read just after the count
+  // steps in clk_core, then the count at once, before the count has crossed.
+  // The count bracket check in protection_registers must fire.
+  task automatic fire_bracket();
+    logic [15:0] count_core;
     #200.0;
     rst_n = 1'b1;
     #500.0;
     write_register(ADDRESS_POWER_CONTROL, 32'd8);
     #1000.0;
     stimulus_on = 1'b1;
-    #2000.0;
-    bus_clock_on = 1'b0;
-    #30_000.0;
-    bus_clock_on = 1'b1;
-    #2000.0;
-    $display("tb_protection: stability check did not fire");
+    wait (window_count == 16'd2);
+    count_core = window_count;
+    @(posedge clk_core iff window_count != count_core);
+    @(posedge clk_bus);
+    read_request <= 1'b1;
+    read_address <= ADDRESS_POWER_MEAN;
+    @(posedge clk_bus);
+    read_address <= ADDRESS_POWER_COUNT;
+    @(posedge clk_bus);
+    read_request <= 1'b0;
+    repeat (20) @(posedge clk_bus);
+    $display("tb_protection: bracket check did not fire");
   endtask
 
   initial begin
