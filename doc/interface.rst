@@ -223,6 +223,9 @@ Address    Name                  Type   Fields
 =========  ====================  =====  ===============================================================
 
 irq_n is low while IRQ_STATUS has a bit set whose IRQ_ENABLE bit is one.
+POWER_MEAN and POWER_PEAK are read from the core domain and are valid only
+when POWER_COUNT reads the same before and after them (Section 12.3 of the
+specification).
 
 4. Requests that meet
 =====================

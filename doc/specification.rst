@@ -741,16 +741,19 @@ same output sample, the first sample of a frame that comes after the previous
 window has ended. Both output samples of the input sample that carried the
 frame mark come with its frame-start flag (Section 8), and the first of them,
 z[2n], is the first sample of the frame, here and in Sections 12.4 and 13.5.
-At the end of a window, the mean power (the sum of p over the window shifted
-right by W, truncated) and the peak power (the largest p) of all eight
-antennas are loaded into the result registers in the same core cycle, and
-POWER_COUNT increments. The results stay unchanged for at least 2^8
-samples, far longer than the crossing into clk_bus takes, and the host reads
-them between two counts.
+At the end of a window, the sums of p and the peak powers (the largest p)
+of all eight antennas are loaded into the result registers in the same core
+cycle. The sums are then shifted right by W in place, one bit per cycle
+after a fixed 8, which leaves the mean power (the sum shifted right by W,
+truncated). POWER_COUNT increments once the means are final, at most 14
+core cycles after the load, and the results then stay unchanged for at
+least 2^8 output samples.
 
 The monitors run while the output is muted, so a muted antenna reads zero.
 A core reset abandons the window in progress and keeps the last results,
-which read zero until the first window after power-up ends.
+which read zero until the first window after power-up ends. A window whose
+last antenna has been added when the core reset arrives is finished and
+counted, because its results are already loaded.
 
 Each half of the array squares its four antennas in turn, one antenna per
 core cycle, on two multipliers, so the monitors take four MULT18X18D and the
@@ -762,12 +765,23 @@ the core again whenever their handshake is free, so a write reaches the core
 within 16 bus cycles, and a write made during a core reset reaches it once
 the reset ends.
 
-The result registers are the source register of the crossing, so the
-results and POWER_COUNT of a window cross into clk_bus in one transfer. A
-load that finds the previous transfer unfinished is lost, and the testbench
-assertion in the register unit fails on it. This cannot happen
-while clk_bus runs. A bus reset during a transfer drops that window, and
-POWER_COUNT then skips it.
+The register port reads POWER_MEAN and POWER_PEAK straight from the result
+registers in clk_core, and only POWER_COUNT crosses into clk_bus, under a
+toggle handshake that sends the count again whenever it is free. A read
+taken in the cycles of a load can therefore return a mixed value, and a
+read just after them can return the new results beside the old count. The
+host must read POWER_COUNT before and after the results and use them only
+when both reads agree. This is exact because the count reaches clk_bus at
+most 250 ns after the load (18 core and 8 bus cycles), while a read of
+POWER_COUNT after a result needs a new transaction, at least 400 ns at the
+highest qspi_sclk. The paths from the result registers into the read
+selection are not timed. A testbench assertion in the register unit fails
+when a result read in those cycles is not followed by a changed count at
+the next read of POWER_COUNT. A bus reset leaves the results and
+POWER_COUNT as they are.
+
+If clk_core stops within the 14 cycles of a load, the results read mixed
+until it runs again, and POWER_COUNT does not show it.
 
 12.4 PA protection
 ------------------
