@@ -112,11 +112,11 @@ module power_monitor (
 
   for (genvar h = 0; h < 2; h++) begin : half
 
-    // Last word, turns and limit
-    // The half squares words 0 to 2 straight from the lane packing, which
-    // holds them until its next load. Word 3 is squared in the cycle after
-    // that load, so only it is copied.
-    logic [31:0] last_word;
+    // Word register, turns and limit
+    // The word of the next turn is taken from the lane packing a cycle
+    // ahead, and word 0 at the load. A turn then squares the word of the
+    // last load even when the next load comes early and restarts the turns.
+    logic [31:0] next_word;
     logic [1:0]  turn;
     logic        turning;
     tag_t        sample_tag, slot_tag;
@@ -125,9 +125,14 @@ module power_monitor (
 
     (* keep *) always_ff @(posedge clk_core) begin
       if (tx_word_load) begin
-        last_word  <= tx_word[4 * h + 3];
+        next_word  <= tx_word[4 * h];
         sample_tag <= '{1'b1, 4'd0, in_window, window_last, block_first};
-      end
+      end else
+        case (turn)
+          2'd0:    next_word <= tx_word[4 * h + 1];
+          2'd1:    next_word <= tx_word[4 * h + 2];
+          default: next_word <= tx_word[4 * h + 3];
+        endcase
 
       if (core_rst) begin
         turn    <= '0;
@@ -161,14 +166,7 @@ module power_monitor (
     logic signed [31:0] square_i, square_q;
     tag_t               tag_product_in, tag_product;
 
-    always_comb
-      case (turn)
-        2'd0:    word = tx_word[4 * h];
-        2'd1:    word = tx_word[4 * h + 1];
-        2'd2:    word = tx_word[4 * h + 2];
-        default: word = last_word;
-      endcase
-
+    assign word     = next_word;
     assign sample_i = word[31:16];
     assign sample_q = word[15:0];
 
@@ -352,12 +350,6 @@ module power_monitor (
   always @(posedge clk_core)
     if (half_ready[0] != half_ready[1])
       $error("power_monitor: the two halves finished a window in different cycles");
-
-  // Words 0 to 2 are read from the lane packing for three cycles after the
-  // load, so loads must be at least four cycles apart.
-  always @(posedge clk_core)
-    if (!core_rst && tx_word_load && half[0].turning && half[0].turn != 2'd3)
-      $error("power_monitor: words loaded again before the last turn");
 `endif
 
 endmodule

@@ -26,7 +26,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
   > "$out/verilator.log" 2>&1 || { tail -n 30 "$out/verilator.log" >&2; exit 1; }
 
 status=0
-for name in power alarm overpower irq; do
+for name in power alarm overpower irq power_resets; do
   timeout 600 "$out/obj/Vtb_protection" +case="$name" +verilator+error+limit+100 > "$out/$name.log" 2>&1 || true
   grep -h '^tb_protection: [a-z].* in [0-9]* core cycles' "$out/$name.log" || true
   if grep -q "^tb_protection: PASS $name" "$out/$name.log" && ! grep -q '%Error' "$out/$name.log"; then

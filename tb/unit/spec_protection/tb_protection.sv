@@ -627,6 +627,54 @@ module tb_protection;
     expect_register(ADDRESS_IRQ_STATUS, 32'h2, "IRQ_STATUS bit 1 set with its enable clear");
   endtask
 
+  // Core and bus resets next to the end of a window. A core reset before the
+  // last antenna of the window is added abandons it. One after that, in the
+  // middle of the shift, lets it finish and count. A bus reset while the
+  // count crosses loses no count.
+  task automatic wait_window_end();
+    int target = reference.size() + 1;
+    while (reference.size() < target) @(posedge clk_core);
+  endtask
+
+  task automatic case_power_resets();
+    logic [31:0] count;
+
+    set_window(12, 128);
+    register_read(ADDRESS_POWER_COUNT, count);
+    wait_windows(1);
+    check_results("W 12, first window", int'(count[15:0]));
+
+    // Core reset in the middle of the shift
+    wait_window_end();
+    repeat (9) @(posedge clk_core);
+    core_rst <= 1'b1;
+    repeat (20) @(posedge clk_core);
+    core_rst <= 1'b0;
+    repeat (60) @(posedge clk_bus);
+    check_results("core reset during the shift", int'(count[15:0]));
+
+    // Core reset before the last antenna is added
+    wait_window_end();
+    repeat (2) @(posedge clk_core);
+    core_rst <= 1'b1;
+    reference.pop_back();
+    repeat (20) @(posedge clk_core);
+    core_rst <= 1'b0;
+    repeat (60) @(posedge clk_bus);
+    check_results("core reset before the load", int'(count[15:0]));
+
+    // Bus reset while the count crosses
+    wait_window_end();
+    repeat (16) @(posedge clk_core);
+    bus_rst <= 1'b1;
+    repeat (10) @(posedge clk_bus);
+    bus_rst <= 1'b0;
+    repeat (60) @(posedge clk_bus);
+    check_results("bus reset while the count crosses", int'(count[15:0]));
+    wait_windows(1);
+    check_results("window after the bus reset", int'(count[15:0]));
+  endtask
+
   // ===========================================================================
   // Sequence
   // ===========================================================================
@@ -649,6 +697,7 @@ module tb_protection;
       "alarm":     case_alarm();
       "overpower": case_overpower();
       "irq":       case_irq();
+      "power_resets": case_power_resets();
       default:     fail($sformatf("unknown case %s", case_name));
     endcase
 
