@@ -176,3 +176,85 @@ strict legalisation of 64,006 cells and was stopped after 51 minutes there,
 where the first run had passed in seconds. The cause is not known, so the
 full-device effect of the own copies in each half, and whether the half
 regions leave the legaliser room, are not checked. Only seed 1 was run.
+
+6. Flip-flop reduction
+======================
+
+The complete tile needed more logic tiles than the placer could legalise,
+and a whole-design synthesis showed about 3,500 flip-flops in these units.
+The finished results were held three times. The monitor kept the finished
+sums and peaks and a chain of shifted means, the handshake source held all
+528 result bits in clk_core, and the target held them again in clk_bus.
+
+The sums and peaks of a window are now loaded into the result registers in
+one core cycle and the sums are shifted right in place. The register unit
+reads POWER_MEAN and POWER_PEAK from those registers in its read selection,
+and only the 16-bit window count crosses, sent again whenever the handshake
+is free. A read that meets a load is caught by the host's second read of
+POWER_COUNT, as the specification (Section 12.3) derives. The simulation
+check ``power result read across a window end with POWER_COUNT unchanged``
+fires on the planted fast read of ``tb/unit/protection/run.sh``
+(``+fire_bracket``) and in no other run. Each half no longer copies its
+four words at the load. One register per half takes the word of the next
+turn from the lane packing a cycle ahead, so a load that comes early after
+a re-phasing of the grid still leaves the turn in progress with the word of
+the last load. A first version that read words 0 to 2 straight from the
+lane packing stopped two top-level cases (dr1_relock and
+latency_fault_core_reset) on its own check that loads are four cycles
+apart. The headroom and its base register were kept, since both are needed
+for the over-power flag and its timing.
+
+The units were synthesized and placed alone with the commands of Sections
+1 and 3 on seeds 1 and 2, at commit bd43ae3 (the register unit at c0bdb72,
+whose file has not changed since) and at 24c01aa, where the change starts.
+The whole design was synthesized at bd43ae3 and 24c01aa (``flow/synth.sh``
+with the RTL list of ``make synth``). The figures are given below, with
+Fmax after routing in MHz.
+
+=====================================  ==========  ==========  ============  ============  ==========  ==========
+Unit (run)                             FF before   FF after    LUT4 before   LUT4 after    Seed 1      Seed 2
+=====================================  ==========  ==========  ============  ============  ==========  ==========
+power_monitor, out of context          2512        1964        634           875           200.12      191.50
+protection_registers, out of context   1476        452         652           675           222.72      221.48
+ooc_protection wrapper, clk_core       3660        3112        1659          1900          199.92      196.73
+u_power_monitor, whole design          2512        1963        995           1236
+u_protection_registers, whole design   1443        419         642           654
+complete tile, whole design            58874       57301       30718         30984
+=====================================  ==========  ==========  ============  ============  ==========  ==========
+
+The Fmax columns are for the new commits. At 24c01aa the same runs gave
+203.00 and 213.17 (power_monitor), 208.07 and 207.38 (protection_registers,
+clk_bus) and 209.73 and 193.76 (wrapper, clk_core). Every run meets its
+target. The whole-design LUT4 figures count each CCU2C as two LUTs. No
+DPR16X4 is used in either version, and the four MULT18X18D are
+unchanged. The LUT4 count of the monitor rose by about 240, mostly the
+choice between loading and shifting the finished sums. Packed by clock, LSR
+and CE groups, the complete design needs at least 7,401 logic tiles instead
+of 7,599. The worst clk_core path of the monitor is still the peak
+comparison (seed 1):
+
+.. code-block:: text
+
+   clk-to-q  0.40  0.40 Source half[1].power_TRELLIS_FF_Q_31.Q
+   routing   0.72  5.00 Net half[1].peak_next[26] (45,59) -> (45,60)
+   setup     0.00  5.00 Source half[1].peak_TRELLIS_FF_Q_1.M
+
+In the register unit the worst clk_bus path is now the selection of a
+result (read_index to pick_mean, 4.49 ns on seed 1).
+
+The out-of-context runs do not time the paths from the result registers
+into pick_mean and pick_peak, because the results enter the register unit
+as ports. In the full device they are crossing paths that nextpnr does not
+constrain. The word selection now sits in front of the word register
+instead of behind the copy that the full-device run of Section 4 had
+introduced, and tx_word_load from the lane packing takes part in it. Its
+effect on the complete tile, and on the legaliser, is not checked here.
+
+A load that comes before the four turns of a sample have ended cuts them
+short, as it did before. The rotating sums, peaks and headroom are then out
+of step with the antennas for the rest of that window, and if the cut
+sample is the last of its window, the window is lost and not counted.
+Before this change that case also left the count of pushed sums out of
+step, so the means of every later window were assigned to the wrong
+antennas until a core reset. The lane packing loads early only when the
+grid is phased again.
