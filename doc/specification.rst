@@ -775,7 +775,9 @@ when both reads agree. This is exact because the count reaches clk_bus at
 most 250 ns after the load (18 core and 8 bus cycles), while a read of
 POWER_COUNT after a result needs a new transaction, at least 400 ns at the
 highest qspi_sclk. The paths from the result registers into the read
-selection are not timed. A testbench assertion in the register unit fails
+selection are not timed. Their routed delay is held to the 8.0 ns bound of
+the power results in Section 3.2, well inside the 40 ns from the last
+change of a result to the earliest arrival of its count. A testbench assertion in the register unit fails
 when a result read in those cycles is not followed by a changed count at
 the next read of POWER_COUNT. A bus reset leaves the results and
 POWER_COUNT as they are.
