@@ -174,7 +174,10 @@ clk_core / clk_bus           capture records               pre-trigger buffer, 3
                                                            clock per port, Gray pointers, two
                                                            flops
 clk_core / clk_bus           start pointer, end of         static under a toggle handshake          8.0 ns
-                             capture, power results
+                             capture, power count
+clk_core / clk_bus           power results                 read from the clk_core registers         8.0 ns
+                                                           between two equal power counts
+                                                           (Section 12.3)
 clk_bus / clk_core,          capture settings, arm,        static under a toggle handshake          8.0 ns
 clk_obs                      trigger, abort, correction,
                              PA latch clear, thresholds
