@@ -94,11 +94,14 @@ pack-check: synth
 # Planted faults
 # ---------------------------------------------------------------------------
 
-# CI runs the fixed subset below, one row in each RTL unit but three. The
-# link framing and swap rows are left out for CI time, since their unit
-# testbenches are the slowest, and the reset-control rows need a top-level
-# build of their own. mutants-all runs every row of the table.
-MUTANTS_CI := M001 M002 M007 M010 M013 M015 M019 M053 M024 M027 M030 M034
+# CI runs the fixed subset below, one row in each transmit-path and control
+# unit but three, and one each in the SDRAM controller and the PA
+# protection. The link framing and swap rows are left out for CI time,
+# since their unit testbenches are the slowest, and the reset-control and
+# divider rows need a top-level build of their own. The rows of the other
+# capture units take about three minutes each in spec_capture, so none is
+# in CI. mutants-all runs every row of the table.
+MUTANTS_CI := M001 M002 M007 M010 M013 M015 M019 M053 M024 M027 M030 M034 M067 M074
 
 .PHONY: mutants mutants-all
 mutants:

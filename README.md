@@ -33,7 +33,7 @@ review table (`design_review.rst`).
 | `tests/` | model tests, tests of the checking scripts, planted-fault table (`mutants.tsv`), test inputs in `tests/cases/` |
 | `flow/` | synthesis, out-of-context timing, full placement and routing, floorplan regions |
 | `scripts/` | LPF, utilisation, timing and coverage checks, planted faults, seed summary, placement picture, per-unit utilisation, training loop |
-| `runs/` | run records: accuracy, training loop, full-length capture, out-of-context unit timing, full-device runs, hold check, coverage, netlist runs, latency, clocks, core clock stop |
+| `runs/` | run records: accuracy, training loop, full-length capture, out-of-context unit timing, full-device runs, hold check, coverage, netlist runs, latency, clocks, core clock stop, planted faults |
 
 ## Test command
 
@@ -100,7 +100,7 @@ another commit come from that commit.
 | Line coverage of the RTL | 97.4 % of the RTL lines (3,092 of 3,175), 75 cases instrumented (target 90 %) | `make coverage`, `runs/coverage/record.rst`, commit 0e4ec3c |
 | Units alone at a third above their clock | predistorter 222.9 MHz, half-band 233.9 MHz, combiner 240.2 MHz, link 186.3 MHz (clk_link) and 185.6 MHz (clk_core), DAC transmitters 373.0 MHz and 224.7 MHz, register bus 189.4 MHz, correction file 190.3 MHz, table loader 289.6 MHz; capture core 190.29 MHz, capture buffer 270.49 and 251.76 MHz, capture control 199.00 MHz, capture writer 182.05 MHz, observation front end 235.35 MHz (target 82 MHz), SDRAM scheduler 190.66 MHz, readback 181.49 MHz, power monitor 186.1 MHz, PA protection 293.3 MHz, protection registers 207.4 MHz | `runs/ooc/` |
 | Packing of the complete tile | the whole design maps onto the LFE5U-85F with the pin file: 48,523 of 83,640 logic cells, 58,723 flip-flops, 177 of 208 EBR, 136 of 156 multipliers, 146 I/O sites, 3 of 4 PLLs, 111 I/O logic cells | `make pack-check`, `runs/full/run9.rst` |
-| Planted faults | 31 live rows, each caught when it was last run: the LPF, the model and at least two in every RTL unit of the transmit path and control (link, elastic buffer, half-band, neighbour bus, combiner, predistorter, loader and swap, register bus, QSPI, mute, DAC lanes, reset control, core clock check); 3 rows missed and listed (known issue 13); CI's 12 rows all caught at e485ed7 | `make mutants-all` in parts, `make mutants` |
+| Planted faults | 51 live rows, each caught when it was last run: the LPF, the model, at least one in every unit of the transmit path and control, and at least one in every file of the capture, SDRAM and protection units, the handshake, the reference monitor and the divider sequence; 15 rows missed and listed, 12 of them in the capture and protection units (known issue 13); CI's 14 rows all caught at b28fae9 | `make mutants-all` in parts, `make mutants`, `runs/mutants/record.rst` |
 | CI time | 11 min 22 s for `.ci/run` on a clean clone of 5837cc1 with an empty HOME (9 min 32 s at e485ed7), on the 15-core machine while five placement runs shared it | `.ci/run` |
 
 ### Known issues
@@ -209,14 +209,15 @@ another commit come from that commit.
 12. **Planted-fault table order.** Rows M005 to M007 were drawn and run
     before they were committed, not after. Every later row was committed
     before its first run.
-13. **Planted faults missed.** Three rows of `tests/mutants.tsv` are listed
-    as `missed`: M018 (the port B reset of a table RAM, in the
-    `ifdef SYNTHESIS` branch that no RTL simulation compiles), M044 (the core
-    clock check firing after two quiet reference edges, which the testbench
-    never produces while clk_core runs) and M052 (the frame lane's
-    LANE_DELAY write decode, which the control unit testbench never writes).
-    M021 left the table when its line went with the register-bus port of the
-    new units. No row is drawn yet on the capture, SDRAM and protection
-    units, whose unit testbenches were checked with faults planted by hand
-    (five in the SDRAM controller, six in the protection units). CI runs 12
-    of the live rows (`MUTANTS_CI`), and `make mutants-all` runs all of them.
+13. **Planted faults missed.** Fifteen rows of `tests/mutants.tsv` are
+    listed as `missed`. Three are old: M018 (the port B reset of a table
+    RAM, in the `ifdef SYNTHESIS` branch that no RTL simulation compiles),
+    M044 (the core clock check firing after two quiet reference edges, which
+    the testbench never produces while clk_core runs) and M052 (the frame
+    lane's LANE_DELAY write decode, which the control unit testbench never
+    writes). Twelve are gaps of `tb/unit/spec_capture` (M057, M058, M059,
+    M063, M082, M083, M084, M086) and `tb/unit/spec_protection` (M073, M088,
+    M089, M094), listed in `runs/mutants/record.rst`. The capture core and
+    the protection registers have one live row each. M021, M031 and M033
+    left the table when their lines were removed. CI runs 14 of the live
+    rows (`MUTANTS_CI`), and `make mutants-all` runs all of them.
