@@ -28,6 +28,8 @@ UNITS = [
     (re.compile(r"neighbour_bus"), (230, 60, 200)),
     (re.compile(r"link|elastic"), (80, 210, 100)),
     (re.compile(r"output|mute|dac"), (240, 220, 70)),
+    (re.compile(r"capture|sdram|obs_frontend"), (60, 210, 220)),
+    (re.compile(r"power_monitor|protection"), (230, 70, 70)),
     (re.compile(r"control|register|qspi|loader|swap|correction"), (170, 170, 240)),
 ]
 OTHER = (200, 200, 200)

@@ -20,6 +20,8 @@ module elastic_buffer (
   output logic             out_frame_start,
   output logic             out_error,
   output logic [7:0][31:0] out_data,
+  output logic             mute_valid,
+  output logic             mute_error,
   output logic             running,
   output logic [1:0]       arrival_phase,
   output logic             latency_fault,
@@ -411,5 +413,17 @@ module elastic_buffer (
   always_ff @(posedge clk_core)
     if (read_valid)
       out_data <= read_data;
+
+  // The mute control takes its own copy of the release flags. It sits with
+  // the link status registers, away from the datapath inputs, and the shared
+  // register routed across the die in the complete tile (full run 10).
+  (* keep *) always_ff @(posedge clk_core or posedge core_rst)
+    if (core_rst) begin
+      mute_valid <= 1'b0;
+      mute_error <= 1'b0;
+    end else begin
+      mute_valid <= read_valid;
+      mute_error <= read_valid && read_error;
+    end
 
 endmodule

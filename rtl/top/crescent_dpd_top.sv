@@ -228,7 +228,8 @@ module crescent_dpd_top #(
   );
 
   logic [1:0]       release_point, arrival_phase;
-  logic             buffer_valid, buffer_frame_start, buffer_error;
+  logic             buffer_valid, buffer_frame_start;
+  logic             buffer_mute_valid, buffer_mute_error;
   logic [7:0][31:0] buffer_data;
   logic             latency_fault, fill_fault;
 
@@ -258,8 +259,10 @@ module crescent_dpd_top #(
     .release_point    (release_point),
     .out_valid        (buffer_valid),
     .out_frame_start  (buffer_frame_start),
-    .out_error        (buffer_error),
+    .out_error        (),
     .out_data         (buffer_data),
+    .mute_valid       (buffer_mute_valid),
+    .mute_error       (buffer_mute_error),
     .running          (buffer_running),
     .arrival_phase    (arrival_phase),
     .latency_fault    (latency_fault),
@@ -365,8 +368,8 @@ module crescent_dpd_top #(
     .link_training    (link_training),
     .fill_fault       (fill_fault),
     .buffer_running   (buffer_running),
-    .release_valid    (buffer_valid),
-    .release_error    (buffer_error),
+    .release_valid    (buffer_mute_valid),
+    .release_error    (buffer_mute_error),
     .transmit_enabled (transmit_enabled),
     .ref_active       (ref_active),
     .mute             (mute)
