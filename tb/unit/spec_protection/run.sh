@@ -26,7 +26,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
   > "$out/verilator.log" 2>&1 || { tail -n 30 "$out/verilator.log" >&2; exit 1; }
 
 status=0
-for name in power alarm overpower irq power_resets; do
+for name in power alarm overpower irq power_resets bracket; do
   timeout 600 "$out/obj/Vtb_protection" +case="$name" +verilator+error+limit+100 > "$out/$name.log" 2>&1 || true
   grep -h '^tb_protection: [a-z].* in [0-9]* core cycles' "$out/$name.log" || true
   if grep -q "^tb_protection: PASS $name" "$out/$name.log" && ! grep -q '%Error' "$out/$name.log"; then
@@ -44,3 +44,9 @@ timeout 600 "$out/obj/Vtb_protection" +case=power +corrupt_reference > "$out/pow
 grep -q "^tb_protection: FAIL power" "$out/power_corrupt.log" \
   || { echo "run.sh: the power check passed against a wrong reference" >&2; exit 1; }
 echo "protection: power against a wrong reference failed, as it must"
+
+# A result that moves with POWER_COUNT unchanged must trip the bracket assertion
+timeout 600 "$out/obj/Vtb_protection" +case=bracket +moving_result > "$out/bracket_moving.log" 2>&1 || true
+grep -q "power result read across a window end" "$out/bracket_moving.log" \
+  || { echo "run.sh: the bracket assertion passed a result that moved without its count" >&2; exit 1; }
+echo "protection: bracket with a moving result tripped the assertion, as it must"

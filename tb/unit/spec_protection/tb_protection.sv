@@ -181,9 +181,12 @@ module tb_protection;
     if (failures <= 60) $display("tb_protection: MISMATCH at %.1f ns: %s", $realtime, message);
   endtask
 
-  int event_pulses = 0, overpower_pulses = 0;
+  int event_pulses = 0, overpower_pulses = 0, timeout_pulses = 0;
   always @(posedge clk_core) event_pulses += int'(protection_event);
-  always @(posedge clk_bus) overpower_pulses += int'(overpower_event);
+  always @(posedge clk_bus) begin
+    overpower_pulses += int'(overpower_event);
+    timeout_pulses   += int'(timeout);
+  end
 
   task automatic register_write(logic [23:0] address, logic [31:0] data);
     @(posedge clk_bus);
@@ -390,7 +393,7 @@ module tb_protection;
       fail($sformatf("pa_en %b differs from PA_ENABLE %b on a watched antenna (%b)", pa_en, pa_enable, watched));
 
   task automatic case_alarm();
-    int          cycles, events_before;
+    int          cycles, events_before, timeouts_before;
 
     pa_enable <= 8'hFF;
     register_write(ADDRESS_IRQ_ENABLE, 32'h1);
@@ -422,7 +425,15 @@ module tb_protection;
     expect_register(ADDRESS_IRQ_STATUS, 32'h1, "IRQ_STATUS after an alarm");
     if (irq_n !== 1'b0) fail("irq_n high with a latch set and IRQ_ENABLE bit 0");
 
+    // Writes elsewhere with bit 3 set leave the latch alone
+    register_write(ADDRESS_POWER_CONTROL, 32'd12);
+    register_write(ADDRESS_IRQ_STATUS, 32'h8);
+    register_write(ADDRESS_CAPTURE_CONFIG, 32'hFF);
+    repeat (40) @(posedge clk_bus);
+    expect_register(ADDRESS_PA_TRIP, 32'h0008_0008, "PA_TRIP after writes to other registers");
+
     // Soft resets of the core and the bus leave the latch set
+    timeouts_before = timeout_pulses;
     core_rst <= 1'b1;
     repeat (30) @(posedge clk_core);
     core_rst <= 1'b0;
@@ -435,12 +446,42 @@ module tb_protection;
     expect_register(ADDRESS_PA_TRIP, 32'h0008_0008, "PA_TRIP after soft resets");
     expect_register(ADDRESS_IRQ_ENABLE, 32'h1, "IRQ_ENABLE after a bus reset");
 
+    // A bus reset that ends inside a core reset
+    core_rst <= 1'b1;
+    repeat (10) @(posedge clk_bus);
+    bus_rst <= 1'b1;
+    repeat (10) @(posedge clk_bus);
+    bus_rst <= 1'b0;
+    repeat (20) @(posedge clk_bus);
+    @(posedge clk_core);
+    core_rst <= 1'b0;
+    repeat (40) @(posedge clk_bus);
+    if (timeout_pulses != timeouts_before)
+      fail($sformatf("%0d clear time-outs (FAULTS bit 8) from soft resets with no clear written",
+                     timeout_pulses - timeouts_before));
+
+    // A clear written during a core reset is dropped with one time-out
+    core_rst <= 1'b1;
+    repeat (10) @(posedge clk_bus);
+    timeouts_before = timeout_pulses;
+    register_write(ADDRESS_PA_TRIP, 32'h8);
+    repeat (20) @(posedge clk_bus);
+    @(posedge clk_core);
+    core_rst <= 1'b0;
+    repeat (40) @(posedge clk_bus);
+    if (timeout_pulses != timeouts_before + 1)
+      fail($sformatf("%0d time-outs for a clear written during a core reset, expected 1",
+                     timeout_pulses - timeouts_before));
+    expect_register(ADDRESS_PA_TRIP, 32'h0008_0008, "PA_TRIP after a clear dropped in a core reset");
+    timeouts_before = timeout_pulses;
+
     // Clearing returns the antenna at the next sample; the others never moved
     register_write(ADDRESS_PA_TRIP, 32'h8);
     repeat (40) @(posedge clk_core);
     if (!pa_en[3] || antenna_mute[3] || latched[3]) fail("antenna 3 still protected after the clear");
     if (irq_n !== 1'b1) fail("irq_n low after the latch was cleared");
     expect_register(ADDRESS_PA_TRIP, 32'h0, "PA_TRIP after the clear");
+    if (timeout_pulses != timeouts_before) fail("a clear with the core running timed out");
 
     // A clear while the alarm is still low sets the latch again
     watched = 8'hFF & ~8'h40;
@@ -675,6 +716,54 @@ module tb_protection;
     check_results("window after the bus reset", int'(count[15:0]));
   endtask
 
+  // Results read in the cycles of a load. The count read 400 ns later, the
+  // shortest QSPI transaction, must have moved on, and the bracketed read
+  // that follows must match the reference.
+  bit moving_result = 1'b0;
+
+  task automatic case_bracket();
+    logic [31:0] count_before, count_after, count, value;
+
+    set_window(8, 128);
+    register_read(ADDRESS_POWER_COUNT, count);
+    wait_windows(1);
+    for (int w = 0; w < 4; w++) begin
+      register_read(ADDRESS_POWER_COUNT, count_before);
+      // The request is driven between bus edges, so that exactly the first
+      // edge after the load takes it whatever the order of processes
+      @(mean_power or peak_power);
+      read_request = 1'b1;
+      read_address = w[0] ? ADDRESS_POWER_PEAK + 24'(w) : ADDRESS_POWER_MEAN + 24'(w);
+      @(posedge clk_bus);
+      #(1.0);
+      read_request = 1'b0;
+      repeat (3) @(posedge clk_bus);
+      value = register_data;
+      repeat (50) @(posedge clk_bus);
+      register_read(ADDRESS_POWER_COUNT, count_after);
+      $display("tb_protection: result read at a window end: %h, POWER_COUNT %0d then %0d", value,
+               count_before[15:0], count_after[15:0]);
+      if (count_after == count_before)
+        fail($sformatf("window %0d: POWER_COUNT %0d unchanged 400 ns after a result read in its load",
+                       w, count_after[15:0]));
+      repeat (60) @(posedge clk_bus);
+      check_results($sformatf("bracketed read after window end %0d", w), int'(count[15:0]));
+    end
+
+    // A result that changes with no count behind it must trip the register
+    // unit's bracket assertion, so this run is required to fail
+    if (moving_result) begin
+      repeat (100) @(posedge clk_bus);
+      value = mean_power[2];
+      force mean_power[2] = value ^ 32'h10;
+      repeat (100) @(posedge clk_bus);
+      register_read(ADDRESS_POWER_MEAN + 24'd2, value);
+      repeat (50) @(posedge clk_bus);
+      register_read(ADDRESS_POWER_COUNT, count_after);
+      release mean_power[2];
+    end
+  endtask
+
   // ===========================================================================
   // Sequence
   // ===========================================================================
@@ -684,6 +773,7 @@ module tb_protection;
   initial begin
     if ($value$plusargs("case=%s", case_name)) ;
     corrupt_reference = $test$plusargs("corrupt_reference");
+    moving_result = $test$plusargs("moving_result");
     repeat (5) @(posedge clk_bus);
     board_rst_bus <= 1'b0;
     bus_rst <= 1'b0;
@@ -698,6 +788,7 @@ module tb_protection;
       "overpower": case_overpower();
       "irq":       case_irq();
       "power_resets": case_power_resets();
+      "bracket":   case_bracket();
       default:     fail($sformatf("unknown case %s", case_name));
     endcase
 
