@@ -112,7 +112,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
   > "$run/verilator.log" 2>&1 || { tail -n 30 "$run/verilator.log" >&2; exit 1; }
 
 capture_cases=(sources delays pretrigger overflow dr4 dr14 correction phase_slip refusals
-               reset_obs reset_core reset_sdram reset_bus)
+               startup reset_obs reset_core reset_sdram reset_bus)
 for name in "${capture_cases[@]}"; do
   ( timeout 900 "$run/obj/Vtb_capture" +case="$name" +verilator+error+limit+100 > "$run/$name.log" 2>&1 || true ) &
   while [ "$(jobs -rp | wc -l)" -ge 4 ]; do wait -n || true; done

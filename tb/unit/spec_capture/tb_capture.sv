@@ -41,10 +41,12 @@ module tb_capture #(
   logic   clk_core = 1'b0, ref_clk = 1'b0, core_marker = 1'b0, clk_bus = 1'b0;
   longint core_count = 0;
 
+  bit core_clock_stopped = 1'b0;
+
   always begin
     #(CORE_HALF * (core_count + 1) - $realtime);
     core_count++;
-    clk_core = ~core_count[0];
+    if (!core_clock_stopped) clk_core = ~core_count[0];
     ref_clk  = core_count[2];
   end
 
@@ -465,6 +467,25 @@ module tb_capture #(
     lost_pulses    += int'(record_lost_event);
   end
 
+  // Writer's start pointer S, and its read pointer when a record is lost
+  longint      bus_cycle = 0, pointer_changed_cycle = 0, last_timeout_cycle = -1, arm_cycle = -1;
+  logic [13:0] start_pointer_seen = '0, pointer_last = '0, pointer_at_loss = '0;
+  longint      pointer_steady_at_loss = 0;
+  bit          loss_seen = 1'b0;
+  always @(posedge clk_bus) begin
+    bus_cycle++;
+    if (writer_start) start_pointer_seen <= writer_start_pointer;
+    pointer_last <= buffer_read_pointer;
+    if (buffer_read_pointer != pointer_last) pointer_changed_cycle = bus_cycle;
+    if (record_lost_event && !loss_seen) begin
+      loss_seen = 1'b1;
+      pointer_at_loss        <= buffer_read_pointer;
+      pointer_steady_at_loss <= bus_cycle - pointer_changed_cycle;
+    end
+    if (control_timeout) last_timeout_cycle = bus_cycle;
+    if (unit_write && unit_write_address == ADDRESS_CAPTURE_CONTROL && unit_write_data[0]) arm_cycle = bus_cycle;
+  end
+
   task automatic register_write(logic [23:0] address, logic [31:0] data);
     @(posedge clk_bus);
     unit_write <= 1'b1;
@@ -530,6 +551,8 @@ module tb_capture #(
         reached = 1'b1;
         return;
       end
+      if (bit_index == STATUS_READY && !status[STATUS_FILLING])
+        fail($sformatf("%s: CAPTURE_STATUS %h before Ready, bit 0 (settling or filling) clear", what, status));
       sample_before_bit = sample_at_poll;
       repeat (20) @(posedge clk_bus);
     end
@@ -538,6 +561,17 @@ module tb_capture #(
 
   // Arms, waits for Ready and triggers. The window in which the trigger
   // record's reference must lie is kept in trigger_low and trigger_high.
+  bit single_overrange = 1'b0;
+
+  // The model takes force_overrange 2 ns after the falling edge that
+  // launches a sample, so a change 1 ns after it marks that sample alone
+  task automatic overrange_one_sample();
+    @(negedge clk_obs);
+    #(1.0) adc.force_overrange = 2'b01;
+    @(negedge clk_obs);
+    #(1.0) adc.force_overrange = 2'b00;
+  endtask
+
   task automatic run_capture(settings_t settings, string what, output bit finished);
     bit reached;
     configure(settings);
@@ -547,6 +581,7 @@ module tb_capture #(
       finished = 1'b0;
       return;
     end
+    if (single_overrange) overrange_one_sample();
     case (settings.source)
       SOURCE_HOST: begin
         trigger_low = sample_number;
@@ -733,6 +768,7 @@ module tb_capture #(
   task automatic case_overflow();
     bit          reached;
     logic [31:0] status, stored, faults;
+    longint      expected_stored;
     int          lost_before = lost_pulses;
 
     settings = '{antenna: 4, records: 20000, pretrigger: 8000, delay: 0, source: SOURCE_HOST};
@@ -752,6 +788,16 @@ module tb_capture #(
     register_read(ADDRESS_CAPTURE_RECORDS, stored);
     $display("tb_capture: overflow after %0d records, CAPTURE_STATUS %h", stored, status);
     if (stored >= 32'(settings.records) || stored == 0) fail($sformatf("overflow: %0d records stored", stored));
+
+    // With the writer held, the buffer holds 8,192 records from the writer's
+    // pointer when the next record is lost, and every record before it is stored
+    expected_stored = longint'(14'(pointer_at_loss - start_pointer_seen)) + 8192;
+    $display("tb_capture: overflow: writer's pointer %0d records past S, steady for %0d bus cycles, %0d records expected",
+             14'(pointer_at_loss - start_pointer_seen), pointer_steady_at_loss, expected_stored);
+    if (pointer_steady_at_loss < 100)
+      fail($sformatf("overflow: writer's pointer moved %0d bus cycles before the loss", pointer_steady_at_loss));
+    if (longint'(stored) != expected_stored)
+      fail($sformatf("overflow: %0d records stored, the full buffer gives %0d", stored, expected_stored));
     if (lost_pulses == lost_before) fail("overflow: no record-lost pulse (FAULTS bit 12)");
     if (!status[STATUS_OVERFLOW]) fail("overflow: CAPTURE_STATUS bit 4 clear");
     check_header(settings, stored, 1'b1, "overflow");
@@ -877,6 +923,17 @@ module tb_capture #(
     register_write(ADDRESS_OBS_MATRIX_Q, 32'h4000_0000);
     settings = '{antenna: 2, records: 300, pretrigger: 10, delay: 0, source: SOURCE_HOST};
     capture_and_check(settings, "identity after the correction");
+    read_status(status);
+    if (status[STATUS_OVERRANGE]) fail("capture without over-range: CAPTURE_STATUS bit 11 set");
+
+    // Over-range on a single sample of one pair
+    single_overrange = 1'b1;
+    settings = '{antenna: 2, records: 300, pretrigger: 10, delay: 0, source: SOURCE_HOST};
+    capture_and_check(settings, "one over-range sample");
+    single_overrange = 1'b0;
+    read_status(status);
+    if (!status[STATUS_OVERRANGE]) fail("one over-range sample: CAPTURE_STATUS bit 11 clear");
+    if (!board.model.peek(1)[9]) fail("one over-range sample: header bit 9 clear");
   endtask
 
   task automatic case_phase_slip();
@@ -959,8 +1016,112 @@ module tb_capture #(
       fail($sformatf("arm and readback with the SDRAM not ready gave %0d time-outs, expected 2",
                      timeout_pulses - timeout_before));
     while (!sdram_ready) @(posedge clk_bus);
+
+    // Settings copy into a stopped clk_core. The arm acts two bus cycles
+    // after its write and the copy starts SETTLE_TIME cycles later, so the
+    // time-out comes no sooner than 2 + 20 + 64 cycles after the write.
+    begin
+      longint copy_cycle;
+      settings = '{antenna: 0, records: 300, pretrigger: 10, delay: 0, source: SOURCE_HOST};
+      configure(settings);
+      register_write(ADDRESS_SETTLE_TIME, 32'd20);
+      timeout_before = timeout_pulses;
+      core_clock_stopped = 1'b1;
+      register_write(ADDRESS_CAPTURE_CONTROL, 32'h1);
+      while (!core_settings_valid) @(posedge clk_bus);
+      copy_cycle = bus_cycle;
+      repeat (120) @(posedge clk_bus);
+      read_status(status);
+      $display("tb_capture: settings copy into a stopped clk_core timed out %0d bus cycles after the arm write, %0d after the copy request",
+               last_timeout_cycle - arm_cycle, last_timeout_cycle - copy_cycle);
+      if (timeout_pulses != timeout_before + 1)
+        fail($sformatf("copy into a stopped clk_core gave %0d time-outs, expected 1", timeout_pulses - timeout_before));
+      else if (last_timeout_cycle - arm_cycle < 2 + 20 + 64 || last_timeout_cycle - arm_cycle > 2 + 20 + 64 + 4)
+        fail($sformatf("copy time-out %0d bus cycles after the arm write, expected 86 to 90",
+                       last_timeout_cycle - arm_cycle));
+      if (!status[STATUS_ABORTED]) fail($sformatf("copy time-out: CAPTURE_STATUS %h without the aborted flag", status));
+      core_clock_stopped = 1'b0;
+      pulse_reset("core");
+      register_write(ADDRESS_SETTLE_TIME, 32'd250);
+      repeat (50) @(posedge clk_bus);
+    end
+
     settings = '{antenna: 0, records: 300, pretrigger: 10, delay: 0, source: SOURCE_HOST};
     capture_and_check(settings, "capture after the refusals");
+  endtask
+
+  // Start-up of the pair FIFO and the reference delay line, with clk_obs
+  // half a core cycle later so that the arrival phase is not zero
+  task automatic read_arrival(output logic [1:0] phase);
+    logic [31:0] value;
+    register_read(ADDRESS_OBS_PHASE, value);
+    phase = value[9:8];
+  endtask
+
+  task automatic case_startup();
+    logic [1:0]  phase, arrival;
+    logic [31:0] status;
+    bit          reached;
+    int          changes;
+
+    adc.phase_ns = adc.phase_ns + CORE_HALF;
+    obs_rst <= 1'b1;
+    repeat (4) @(posedge clk_bus);
+    @(posedge clk_obs);
+    obs_rst <= 1'b0;
+    repeat (300) @(posedge clk_bus);
+    read_arrival(arrival);
+    $display("tb_capture: startup: arrival phase %0d", arrival);
+    if (arrival == 2'd0) fail("startup: arrival phase 0, the core reset check below cannot see a cleared phase");
+
+    // The phase reads the same from a core reset to the first pair after it
+    changes = 0;
+    fork
+      pulse_reset("core");
+      repeat (100) begin
+        read_arrival(phase);
+        if (phase != arrival) changes++;
+      end
+    join
+    if (changes != 0)
+      fail($sformatf("startup: OBS_PHASE read other than arrival phase %0d %0d times after a core reset", arrival, changes));
+
+    // An arm at once after a core reset, reference delay 45 on antenna 6,
+    // the trigger held from the arm so that record 0 is the first record
+    // filled
+    settings = '{antenna: 6, records: 300, pretrigger: 100, delay: 45, source: SOURCE_HOST};
+    pulse_reset("core");
+    configure(settings);
+    register_write(ADDRESS_SETTLE_TIME, 32'd4);
+    register_write(ADDRESS_CAPTURE_CONTROL, 32'h1);
+    register_write(ADDRESS_CAPTURE_CONTROL, 32'h2);
+    wait_status(STATUS_DONE, 400, "arm after a core reset", reached);
+    register_write(ADDRESS_SETTLE_TIME, 32'd250);
+    if (reached) begin
+      check_header(settings, settings.records, 1'b0, "arm after a core reset");
+      check_records(settings, settings.records, "arm after a core reset", 1'b0);
+    end
+
+    // clk_obs stopped under the observation reset and started at its
+    // release. The synchronizer holds a stale marker, and stops of n and
+    // n + 1 samples leave it in both phases. The tag must wait for fresh
+    // markers, so the pairs follow the marker and the arrival moves by at
+    // most one core cycle.
+    for (int extra = 0; extra < 2; extra++) begin
+      obs_rst <= 1'b1;
+      repeat (4) @(posedge clk_bus);
+      @(posedge clk_obs);
+      adc_running = 1'b0;
+      #(1000.0 / 61.44 * (40 + extra));
+      obs_rst = 1'b0;
+      adc_running = 1'b1;
+      repeat (300) @(posedge clk_bus);
+      read_arrival(phase);
+      $display("tb_capture: startup: clk_obs started at the release after %0d missed samples, arrival phase %0d",
+               40 + extra, phase);
+      if (phase == arrival + 2'd2)
+        fail($sformatf("startup: arrival phase %0d after clk_obs started at the release, %0d before", phase, arrival));
+    end
   endtask
 
   // Reset of one domain in mid-capture, with a status read in the first bus
@@ -1148,6 +1309,7 @@ module tb_capture #(
       "correction":  case_correction();
       "phase_slip":  case_phase_slip();
       "refusals":    case_refusals();
+      "startup":     case_startup();
       "reset_obs":   reset_in_capture("observation");
       "reset_core":  reset_in_capture("core");
       "reset_sdram": reset_in_capture("SDRAM");
