@@ -176,13 +176,9 @@ apart.
 
 The unmodified testbenches pass on the unmodified RTL with the additions.
 ``tb/unit/spec_capture/run.sh`` took 3 min 5 s against 2 min 30 s
-before, and ``tb/unit/spec_protection/run.sh`` 23 s against 18 s, the latter with the capture run beside it. Both times include the Verilator builds.
-
-The missed capture faults were also planted in a copy and run against the
-capture smoke testbench (``tb/unit/capture``). It missed M057, M058, M059,
-M063, M082, M083, M084 and M086 as well. The protection smoke testbench
-(``tb/unit/protection``) caught M073, M088 and M089, which
-``tb/unit/spec_protection`` misses. These runs are not rows of the table.
+before, and ``tb/unit/spec_protection/run.sh`` 23 s against 18 s, the
+latter with the capture run beside it. Both times include the Verilator
+builds.
 
 4. Rows per Unit
 ================
