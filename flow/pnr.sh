@@ -46,7 +46,7 @@ timeout "${PNR_TIMEOUT:-6000}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
 
 # Setup and hold verdict of the routed run
 python3 "$(dirname "$0")/../scripts/timing_check.py" "$out/pnr.log" "$out/report.json" \
-  --no-paths ref_clk_p --no-paths bb_clk_p --no-paths osc_25m \
+  --no-paths bb_clk_p --no-paths osc_25m \
   --no-paths clk_tx_edge_left --no-paths clk_tx_edge_right \
   --alias adc_clk=clk_obs && check=0 || check=$?
 

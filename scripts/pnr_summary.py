@@ -21,7 +21,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 TIMING_CHECK = Path(__file__).resolve().parent / "timing_check.py"
-TIMING_OPTIONS = ["--no-paths", "ref_clk_p", "--no-paths", "bb_clk_p", "--no-paths", "osc_25m",
+TIMING_OPTIONS = ["--no-paths", "bb_clk_p", "--no-paths", "osc_25m",
                   "--no-paths", "clk_tx_edge_left", "--no-paths", "clk_tx_edge_right",
                   "--alias", "adc_clk=clk_obs"]
 
