@@ -38,7 +38,24 @@ for name, cell in ctx.cells:
     ctx.constrainCellToRegion(name, region)
     placed[region] += 1
 
+# Marker samplers
+# The sample marker leaves the upper-left core PLL as a clock output, which
+# nextpnr does not time, so nothing keeps its samplers near the PLL, and full
+# run 10 placed them beside DAC B with 6.5 to 6.9 ns of route against the
+# 2.03 ns of the crossing table. clk_core and clk_dacb are both global, so
+# the two synchronizer stages of both clocks are held in the corner beside
+# the PLL, and the edge logic after them stays free to sit by its loads.
+ctx.createRectangularRegion("marker_corner", 2, 2, 13, 13)
+sampler_cells = 0
+for name, cell in ctx.cells:
+    if re.search(r"lanes\.(core|dacb)_sampler\.(rise|fall)_(meta|sync)", name):
+        ctx.constrainCellToRegion(name, "marker_corner")
+        sampler_cells += 1
+if sampler_cells != 8:
+    raise RuntimeError(f"floorplan: {sampler_cells} marker sampler registers matched instead of 8")
+
 print(f"floorplan: split after column {split}, "
-      f"{placed['half_left']} cells left, {placed['half_right']} cells right")
+      f"{placed['half_left']} cells left, {placed['half_right']} cells right, "
+      f"{sampler_cells} marker sampler cells in the corner")
 if not placed["half_left"] or not placed["half_right"]:
     raise RuntimeError("floorplan: no antenna cells matched, hierarchy names changed")
