@@ -116,11 +116,10 @@ so a long bound in one row never covers another row of the same clocks. The
 sample marker leaves the PLL as a clock, which nextpnr does not time, so the
 routed delay to each of its loads is written out after routing and checked
 against its row. A register reached from another clock that no row holds,
-and a row of a built unit that is missing from the run, fail the check. The
-rows of the observation, capture, power monitor and PA protection units
-are checked from the first run that contains them. Reset assertion
-(Section 4.1), the clear of the transmit-enable latch and the I/O paths are
-recognized but carry no bound.
+and a row that is missing from the run, fail the check. The acknowledge of
+a handshake returns under the bound of its request. Reset assertion
+(Section 4.1), the clear of the transmit-enable latch, the edge clock stop
+and divider reset and the I/O paths are recognized but carry no bound.
 
 ===========================  ============================  =======================================  =====================
 From / to                    Content                       Synchronizer                             Routed delay bound
@@ -163,8 +162,8 @@ clk_core, clk_dacb                                                              
 clk_obs / clk_bus            ADC clock activity            divided toggle, two-flop synchronizer    8.0 ns
 clk_obs / clk_core           observation pairs             asynchronous FIFO of 16 pairs, Gray      8.1 ns
                                                            pointers, two flops
-clk_obs / clk_core           pair FIFO running, restart    two-flop synchronizers, flush level and  8.1 ns
-                             handshake                     acknowledge
+clk_obs / clk_core,          pair FIFO running, restart    two-flop synchronizers, flush level and  8.1 ns
+clk_core / clk_obs           handshake                     acknowledge
 clk_obs / clk_bus            phase tag at the last arm     two-flop synchronizer, quasi-static      8.0 ns
 clk_bus / clk_core           capture running               two-flop synchronizer, level             8.1 ns
 clk_core / clk_bus           capture ready, core reset     two-flop synchronizers, levels           8.0 ns

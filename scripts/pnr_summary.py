@@ -27,6 +27,7 @@ TIMING_OPTIONS = ["--no-paths", "bb_clk_p", "--no-paths", "osc_25m",
 
 # Clocks of the LPF, each with its target in MHz
 CLOCKS = {
+    "ref_clk_p": 30.72,
     "clk_core": 122.88,
     "clk_tx_edge_left": 245.76,
     "clk_tx_edge_right": 245.76,
@@ -50,8 +51,12 @@ RESOURCES = [
 # I/O logic, so nextpnr has no fabric path to report for them.
 NO_FABRIC_PATHS = {"clk_tx_edge_left", "clk_tx_edge_right"}
 
-# clk_obs is the ADC clock pin itself, so nextpnr names its global after the pad.
-CLOCK_ALIASES = {"adc_clk$TRELLIS_IO_IN": "clk_obs"}
+# clk_obs and the radio reference are clock pins, so nextpnr names their
+# globals after the pads.
+CLOCK_ALIASES = {
+    "adc_clk$TRELLIS_IO_IN": "clk_obs",
+    "ref_clk_p$TRELLIS_IO_IN": "ref_clk_p",
+}
 
 # ===========================================================================
 # Crossings
@@ -68,15 +73,11 @@ class Crossing:
     bound: float = None
     ports: tuple = None
     source: str = "timing"
-    pending: bool = False
 
 
 ANY = "*"
 ASYNC = "async"
 
-# Rows marked pending belong to units not yet in the RTL. They may be absent
-# from a run, but once their registers appear they are bounded like the rest,
-# and every other row must be present in every run.
 CROSSINGS = [
     Crossing("lane words, marks, tag (elastic buffer pointers, flush)",
              [("clk_link", "clk_core"), ("clk_core", "clk_link")],
@@ -99,23 +100,37 @@ CROSSINGS = [
              [r"u_sample_grid\.marker_meta", r"u_tx_output\.lanes\.(core|dacb)_sampler\.(rise|fall)_meta"],
              2.03, source="marker"),
     Crossing("ADC clock activity", [("clk_obs", "clk_bus")], [r"u_adc_clock_monitor\.toggle_sync"], 8.0),
-    Crossing("observation pairs", [("clk_obs", "clk_core")], [r"u_obs_frontend\.", r"u_capture_\w+\."], 8.1,
-             pending=True),
-    Crossing("phase tag", [("marker", "clk_obs")], [r"u_obs_frontend\.", r"u_capture_\w+\."], 16.3,
-             source="marker", pending=True),
-    Crossing("capture records, start pointer, end of capture, power results",
-             [("clk_core", "clk_bus")], [r"u_capture_\w+\.", r"u_(pa_protection|protection_registers)\."], 8.0,
-             pending=True),
-    Crossing("capture settings, arm, trigger, abort, correction, PA latch clear, thresholds",
-             [("clk_bus", "clk_core"), ("clk_bus", "clk_obs")],
-             [r"u_capture_\w+\.", r"u_obs_frontend\.", r"u_(pa_protection|protection_registers)\."], 8.0,
-             pending=True),
     # Reset assertion is asynchronous in every domain, and each reset is
     # released through its own two-flop synchronizer (Section 4.1). Lock loss
-    # clears the transmit enables and DAC resets without a clock.
+    # clears the transmit enables and DAC resets without a clock. yosys names
+    # the clock-loss flop of the core clock monitor after the PLL lock logic
+    # that it feeds. The row is placed ahead of the capture rows, whose broad
+    # patterns would otherwise bound the observation reset synchronizer.
     Crossing("reset assertion, transmit enable clear", [(ANY, ANY)],
-             [r"u_reset_control\.", r"u_\w+_reset\.stages", r"\w+_rst(_TRELLIS|$)",
-              r"dac[ab]_(reset_n|txen)"], ports=("LSR",)),
+             [r"u_reset_control\.", r"\w+_reset\.stages", r"\w+_rst(_TRELLIS|$)",
+              r"dac[ab]_(reset_n|txen)", r"core_pll_locked_\w+_TRELLIS_FF"], ports=("LSR",)),
+    Crossing("observation pairs, pair FIFO restart", [("clk_obs", "clk_core"), ("clk_core", "clk_obs")],
+             [r"u_obs_frontend\.", r"u_capture_\w+\."], 8.1),
+    Crossing("phase tag", [("marker", "clk_obs")], [r"u_obs_frontend\.", r"u_capture_\w+\."], 16.3,
+             source="marker"),
+    Crossing("phase tag at the last arm", [("clk_obs", "clk_bus")], [r"u_capture_control\.arm_tag_sync"], 8.0),
+    Crossing("capture records, start pointer, end of capture, power results",
+             [("clk_core", "clk_bus")], [r"u_capture_\w+\.", r"u_(pa_protection|protection_registers)\."], 8.0),
+    # The acknowledge of the observation settings handshake returns under
+    # the bound of its request.
+    Crossing("capture settings, arm, trigger, abort, correction, PA latch clear, thresholds",
+             [("clk_bus", "clk_core"), ("clk_bus", "clk_obs"), ("clk_obs", "clk_bus")],
+             [r"u_capture_\w+\.", r"u_obs_frontend\.", r"u_(pa_protection|protection_registers)\."], 8.0),
+    Crossing("reference activity", [("ref_clk_p", "clk_core")],
+             [r"u_reset_control\.u_reference_monitor\.toggle_meta"], 8.1),
+    Crossing("core divider phase", [("clk_core", "ref_clk_p")],
+             [r"u_reset_control\.core_divider_sync\.good_meta"], 32.6),
+    Crossing("core clock activity", [("clk_core", "ref_clk_p")],
+             [r"u_reset_control\.u_core_clock_monitor\.count_meta"], 32.6),
+    # STOP and RST of the edge clock primitives change only while the edge
+    # clock is stopped (Section 4.4), so they are not timed.
+    Crossing("edge clock stop, divider reset", [("ref_clk_p", ASYNC), ("clk_core", ASYNC)],
+             [r"u_clocks\.\w+_(edge|divider)$"], ports=("STOP", "RST")),
     # The DAC B reset pin is registered in clk_core from both resets with no
     # synchronizer on dacb_rst. It is listed here, unbounded, as an open
     # finding of the design review.
@@ -259,7 +274,7 @@ def check_crossings(data):
 
     # Every clock pair of a bounded row must be found in the run.
     for crossing in CROSSINGS:
-        if crossing.bound is None or crossing.pending:
+        if crossing.bound is None:
             continue
         for pair in crossing.pairs:
             if (crossing.name, pair) not in found:
@@ -382,8 +397,7 @@ def main():
                 arrival, endpoint = worst[crossing.name]
                 print(f"seed {seed:>4s}  {crossing.name[:40]:40s} {arrival:6.2f}  {bound}  {endpoint}")
             else:
-                state = "not built" if crossing.pending else "absent"
-                print(f"seed {seed:>4s}  {crossing.name[:40]:40s} {state:>6s}  {bound}")
+                print(f"seed {seed:>4s}  {crossing.name[:40]:40s} {'absent':>6s}  {bound}")
 
     print("\nUtilization (used / available)")
     first = next(iter(seeds.values()))["utilization"]

@@ -37,7 +37,7 @@ def test_base_meets_every_row():
     worst = pnr_summary.check_crossings(pnr_summary.read_seed(CASES / "base"))[0]
     assert worst["shadow correction registers"][0] == pytest.approx(6.78)
     assert worst["sample marker"][0] == pytest.approx(1.54)
-    assert "observation pairs" not in worst
+    assert worst["core clock activity"][0] == pytest.approx(1.47)
 
 
 @pytest.mark.parametrize("case, expected", [
@@ -55,8 +55,10 @@ def test_base_meets_every_row():
                           "(clk_link to clk_core) is not listed"),
     ("async_path_unlisted", "worst async to clk_core path of the log ends in "
                             "u_mute_control.hold_TRELLIS_FF_Q.DI, which no listed crossing holds"),
-    ("pending_row_slow", "crossing 'observation pairs' into "
-                         "u_capture_core.pair_gray_core_TRELLIS_FF_Q_2.M 9.05 ns exceeds 8.10 ns"),
+    ("observation_slow", "crossing 'observation pairs, pair FIFO restart' into "
+                         "u_capture_core.fifo_gray_core_TRELLIS_FF_Q_2.M 9.05 ns exceeds 8.10 ns"),
+    ("reference_unlisted", "crossing into u_reset_control.core_divider_sync.state_TRELLIS_FF_Q_1.DI "
+                           "(clk_core to ref_clk_p) is not listed"),
 ])
 def test_bad_run_fails(case, expected):
     assert expected in crossing_failures(case)

@@ -25,6 +25,7 @@ Info: Routing complete.
 """
 
 LOG_TAIL = """\
+Info: Max frequency for clock '$glbnet$ref_clk_p$TRELLIS_IO_IN': 412.03 MHz (PASS at 30.72 MHz)
 Info: Max frequency for clock '$glbnet$adc_clk$TRELLIS_IO_IN': 768.64 MHz (PASS at 61.44 MHz)
 Info: Max frequency for clock              '$glbnet$clk_link': 170.97 MHz (PASS at 122.88 MHz)
 Info: Max frequency for clock              '$glbnet$clk_dacb': 183.72 MHz (PASS at 122.88 MHz)
@@ -59,6 +60,7 @@ LINK = "posedge $glbnet$clk_link"
 BUS = "posedge $glbnet$clk_bus"
 DACB = "posedge $glbnet$clk_dacb"
 OBS = "posedge $glbnet$adc_clk$TRELLIS_IO_IN"
+REF = "posedge $glbnet$ref_clk_p$TRELLIS_IO_IN"
 ASYNC = "<async>"
 
 # net, driver, driver port, launch event, [(sink cell, port, capture event, [min, max]), ...]
@@ -103,6 +105,34 @@ BASE_NETS = [
      [("u_qspi_slave.sclk_meta_TRELLIS_FF_Q", "M", BUS, [1.26, 1.26])]),
     ("qspi_io_out[0]", "u_qspi_slave.qspi_io_out_TRELLIS_FF_Q_1", "Q", BUS,
      [("qspi_io[0]$tr_io", "I", ASYNC, [1.82, 1.88])]),
+    ("u_obs_frontend.write_gray[2]", "u_obs_frontend.write_gray_TRELLIS_FF_Q_2", "Q", OBS,
+     [("u_capture_core.fifo_gray_core_TRELLIS_FF_Q_2", "M", CORE, [1.07, 1.14])]),
+    ("u_capture_core.flush", "u_capture_core.flush_TRELLIS_FF_Q", "Q", CORE,
+     [("u_capture_core.flush_obs_TRELLIS_FF_Q", "M", OBS, [0.86, 0.93])]),
+    ("arm_tag", "u_obs_frontend.arm_tag_TRELLIS_FF_Q", "Q", OBS,
+     [("u_capture_control.arm_tag_sync_TRELLIS_FF_Q", "M", BUS, [1.45, 1.52])]),
+    ("u_capture_buffer.write_gray[4]", "u_capture_buffer.write_gray_TRELLIS_FF_Q_4", "Q", CORE,
+     [("u_capture_buffer.write_gray_bus_TRELLIS_FF_Q_4", "M", BUS, [1.49, 1.56])]),
+    ("u_capture_core.u_settings.request_toggle", "u_capture_control.settings_toggle_TRELLIS_FF_Q", "Q", BUS,
+     [("u_capture_core.u_settings.request_meta_TRELLIS_FF_Q", "M", CORE, [0.85, 0.92])]),
+    ("u_obs_frontend.u_settings.request_toggle", "u_capture_control.obs_toggle_TRELLIS_FF_Q", "Q", BUS,
+     [("u_obs_frontend.u_settings.request_meta_TRELLIS_FF_Q", "M", OBS, [1.44, 1.50])]),
+    ("u_obs_frontend.u_settings.target_toggle", "u_obs_frontend.u_settings.target_toggle_TRELLIS_FF_Q", "Q", OBS,
+     [("u_obs_frontend.u_settings.acknowledge_meta_TRELLIS_FF_Q", "M", BUS, [1.15, 1.22])]),
+    ("u_reset_control.u_reference_monitor.toggle", "u_reset_control.u_reference_monitor.toggle_TRELLIS_FF_Q", "Q",
+     REF, [("u_reset_control.u_reference_monitor.toggle_meta_TRELLIS_FF_Q", "M", CORE, [0.91, 0.97])]),
+    ("marker_early", "u_tx_output.lanes.core_sampler.early_TRELLIS_FF_Q", "Q", CORE,
+     [("u_reset_control.core_divider_sync.good_meta_TRELLIS_FF_Q", "M", REF, [0.96, 1.03])]),
+    ("u_reset_control.u_core_clock_monitor.core_count[3]",
+     "u_reset_control.u_core_clock_monitor.core_count_TRELLIS_FF_Q_1", "Q", CORE,
+     [("u_reset_control.u_core_clock_monitor.count_meta_TRELLIS_FF_Q", "M", REF, [1.41, 1.47])]),
+    ("core_stop", "u_reset_control.core_divider_sync.stop_TRELLIS_FF_Q", "Q", REF,
+     [("u_clocks.left_edge", "STOP", ASYNC, [3.71, 3.78])]),
+    ("link_divider_reset", "u_reset_control.link_divider_sync.divider_reset_TRELLIS_FF_Q", "Q", CORE,
+     [("u_clocks.link_divider", "RST", ASYNC, [4.16, 4.23])]),
+    ("core_clock_reset.reset_source", "core_clock_reset.reset_source_LUT4_Z", "F", REF,
+     [("core_clock_reset.stages_TRELLIS_FF_Q", "LSR", CORE, [2.89, 2.98]),
+      ("core_clock_reset.stages_TRELLIS_FF_Q", "LSR", CORE, [8.58, 8.63])]),
     ("u_tx_datapath.antenna[0].u_halfband.sum[3]", "u_tx_datapath.antenna[0].u_halfband.sum_TRELLIS_FF_Q_3", "Q",
      CORE, [("u_tx_datapath.antenna[0].u_halfband.product_TRELLIS_FF_Q_3", "DI", CORE, [2.10, 5.60])]),
 ]
@@ -112,6 +142,7 @@ BASE_MARKER = [
     ("u_tx_output.lanes.core_sampler.fall_meta_TRELLIS_FF_Q", "M", "$glbnet$clk_core", 1.305),
     ("u_tx_output.lanes.dacb_sampler.rise_meta_TRELLIS_FF_Q", "M", "$glbnet$clk_dacb", 1.540),
     ("u_tx_output.lanes.dacb_sampler.fall_meta_TRELLIS_FF_Q", "M", "$glbnet$clk_dacb", 1.498),
+    ("u_obs_frontend.marker_meta_TRELLIS_FF_Q", "M", "$glbnet$adc_clk$TRELLIS_IO_IN", 3.608),
 ]
 
 
@@ -178,10 +209,14 @@ def main():
                                                   (*p[:3], "u_mute_control.hold_TRELLIS_FF_Q.DI", 3.10)
                                                   for p in BASE_PATHS], BASE_MARKER)
 
-    # A unit not yet built appears, with its crossing over the bound
-    write_case("pending_row_slow", BASE_NETS + [
-        ("u_obs_frontend.write_gray[2]", "u_obs_frontend.write_gray_TRELLIS_FF_Q_2", "Q", OBS,
-         [("u_capture_core.pair_gray_core_TRELLIS_FF_Q_2", "M", CORE, [8.90, 9.05])])],
+    # Observation pair pointer over its bound
+    write_case("observation_slow", replace_sink(BASE_NETS, "u_capture_core.fifo_gray_core_TRELLIS_FF_Q_2", "M",
+                                                [8.90, 9.05]), BASE_PATHS, BASE_MARKER)
+
+    # A core-domain flag read straight into the reference-domain sequence
+    write_case("reference_unlisted", BASE_NETS + [
+        ("marker_early", "u_tx_output.lanes.core_sampler.early_TRELLIS_FF_Q", "Q", CORE,
+         [("u_reset_control.core_divider_sync.state_TRELLIS_FF_Q_1", "DI", REF, [1.20, 1.31])])],
         BASE_PATHS, BASE_MARKER)
 
 
