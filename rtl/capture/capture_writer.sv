@@ -39,12 +39,45 @@ module capture_writer (
   // First SDRAM word of the records, after the header
   localparam logic [22:0] FIRST_RECORD_WORD = 23'd8;
 
-  typedef enum logic [1:0] {IDLE, STREAM, HEADER, DRAIN} state_t;
+  // One-hot, so that the stream and header tests are single bits
+  typedef enum logic [3:0] {IDLE = 4'b0001, STREAM = 4'b0010, HEADER = 4'b0100, DRAIN = 4'b1000} state_t;
 
   state_t state;
+  logic   streaming, sending_header;
   logic   stop;
 
-  assign stop = bus_rst || sdram_in_reset || cancel;
+  assign streaming      = state[1];
+  assign sending_header = state[2];
+
+  // ===========================================================================
+  // Control inputs
+  // ===========================================================================
+  // The control unit is placed apart from the writer in the full device, so
+  // its outputs are registered here before they fan out. The record count
+  // and read_pointer still take the direct start, because the control and
+  // the core sample them at fixed times after it.
+  logic        start_copy, finish_copy, cancel_copy;
+  logic [13:0] start_pointer_copy, end_pointer_copy;
+  logic [21:0] record_count_copy;
+
+  always_ff @(posedge clk_bus or posedge bus_rst)
+    if (bus_rst) begin
+      start_copy         <= 1'b0;
+      finish_copy        <= 1'b0;
+      cancel_copy        <= 1'b0;
+      start_pointer_copy <= '0;
+      end_pointer_copy   <= '0;
+      record_count_copy  <= '0;
+    end else begin
+      start_copy         <= start;
+      finish_copy        <= finish;
+      cancel_copy        <= cancel;
+      start_pointer_copy <= start_pointer;
+      end_pointer_copy   <= end_pointer;
+      record_count_copy  <= record_count;
+    end
+
+  assign stop = bus_rst || sdram_in_reset || cancel_copy;
 
   // ===========================================================================
   // Buffer reads
@@ -68,7 +101,6 @@ module capture_writer (
   always_ff @(posedge clk_bus or posedge bus_rst)
     if (bus_rst) begin
       fetch_pointer <= '0;
-      read_pointer  <= '0;
       fetched       <= '0;
       fetch_done    <= 1'b0;
       fetch_allowed <= 1'b0;
@@ -77,23 +109,22 @@ module capture_writer (
       read_enable   <= 1'b0;
       read_address  <= '0;
       queue_used    <= '0;
-    end else if (start && !sdram_in_reset) begin
-      fetch_pointer <= start_pointer;
-      read_pointer  <= start_pointer;
+    end else if (start_copy && !sdram_in_reset) begin
+      fetch_pointer <= start_pointer_copy;
       fetched       <= '0;
       fetch_done    <= 1'b0;
       fetch_allowed <= 1'b0;
-      ended         <= finish;
-      last_pointer  <= end_pointer;
+      ended         <= finish_copy;
+      last_pointer  <= end_pointer_copy;
       read_enable   <= 1'b0;
       queue_used    <= '0;
     end else begin
-      if (finish) begin
+      if (finish_copy) begin
         ended        <= 1'b1;
-        last_pointer <= end_pointer;
+        last_pointer <= end_pointer_copy;
       end
-      fetch_done    <= fetched == record_count || (ended && fetch_pointer == last_pointer);
-      fetch_allowed <= state == STREAM && fetch_pointer != write_pointer && queue_used < 4'(QUEUE_DEPTH - 1);
+      fetch_done    <= fetched == record_count_copy || (ended && fetch_pointer == last_pointer);
+      fetch_allowed <= streaming && fetch_pointer != write_pointer && queue_used < 4'(QUEUE_DEPTH - 1);
 
       read_enable <= 1'b0;
       if (fetch_allowed && !stop && !fetch_done && !read_enable) begin
@@ -103,13 +134,19 @@ module capture_writer (
         fetched       <= fetched + 22'd1;
       end
 
-      if (read_valid)
-        read_pointer <= read_pointer + 14'd1;
-
       queue_used <= queue_used + 4'(read_enable) - queue_pops;
       if (stop)
         queue_used <= '0;
     end
+
+  // Read pointer, on the direct start
+  always_ff @(posedge clk_bus or posedge bus_rst)
+    if (bus_rst)
+      read_pointer <= '0;
+    else if (start && !sdram_in_reset)
+      read_pointer <= start_pointer;
+    else if (read_valid)
+      read_pointer <= read_pointer + 14'd1;
 
   // ===========================================================================
   // Record queue
@@ -129,7 +166,7 @@ module capture_writer (
       queue_read      <= '0;
       queue_read_next <= 3'd1;
       queue_count     <= '0;
-    end else if (stop || start) begin
+    end else if (stop || start_copy) begin
       queue_write     <= '0;
       queue_read      <= '0;
       queue_read_next <= 3'd1;
@@ -201,23 +238,42 @@ module capture_writer (
   logic         group_odd, on_last;
   logic         group_loaded;
   logic         group_free;
-  logic         records_left;
+  logic         last_single, all_written;
   logic [22:0]  word_address;
   logic [2:0]   header_index;
 
-  assign group_free   = !group_loaded || (word_push && on_last);
-  assign records_left = !fetch_done || read_enable || queue_used != queue_count || queue_count != '0;
+  assign group_free    = !group_loaded || (room && on_last);
+  assign queue_pop_two = streaming && group_free && queue_count >= 4'd2;
+  assign queue_pop_one = streaming && group_free && last_single;
 
-  always_comb begin
-    queue_pop_two = 1'b0;
-    queue_pop_one = 1'b0;
-    if (state == STREAM && group_free) begin
-      if (queue_count >= 4'd2)
-        queue_pop_two = 1'b1;
-      else if (queue_count == 4'd1 && fetch_done && !read_enable && queue_used == 4'd1)
-        queue_pop_one = 1'b1;
+  // End of the records, seen a cycle ahead
+  // Both conditions hold from the cycle they are first true until the pop or
+  // the header they release, so they are registered. Once fetch_done is set
+  // no read is issued, and with queue_used equal to queue_count no read is in
+  // flight, so the counts can change only by a pop. The end pointer and the
+  // record count do not change within a capture. The single last record
+  // leaves a cycle later than it could, and the registered flag is cleared
+  // on its pop.
+  always_ff @(posedge clk_bus or posedge bus_rst)
+    if (bus_rst) begin
+      last_single <= 1'b0;
+      all_written <= 1'b0;
+    end else begin
+      last_single <= !stop && !start_copy && !queue_pop_one && queue_count == 4'd1 && queue_used == 4'd1
+                     && fetch_done && !read_enable;
+      all_written <= !stop && !start_copy && queue_count == '0 && queue_used == '0
+                     && fetch_done && !read_enable && ended;
     end
-  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk_bus)
+    if (!bus_rst) begin
+      if (last_single && !(queue_count == 4'd1 && queue_used == 4'd1 && fetch_done && !read_enable))
+        $error("capture_writer: last_single set while the single last record is not waiting");
+      if (all_written && !(queue_count == '0 && queue_used == '0 && fetch_done && !read_enable && ended))
+        $error("capture_writer: all_written set while records are left");
+    end
+`endif
 
   always_comb begin
     word_push          = 1'b0;
@@ -227,10 +283,10 @@ module capture_writer (
     word_in.data       = group[31:0];
     if (group_odd && word_index == 3'd2)
       word_in.data[31:16] = '0;
-    if (state == STREAM && group_loaded && room) begin
+    if (streaming && group_loaded && room) begin
       word_push          = 1'b1;
       word_in.record_end = word_index == 3'd2 || word_index == 3'd4;
-    end else if (state == HEADER && room) begin
+    end else if (sending_header && room) begin
       word_push          = 1'b1;
       word_in.header_end = header_index == 3'd7;
       word_in.data       = header[header_index];
@@ -255,13 +311,20 @@ module capture_writer (
 
       case (state)
         IDLE:
-          if (start && !sdram_in_reset) begin
+          if (start_copy && !sdram_in_reset) begin
             state        <= STREAM;
             group_loaded <= 1'b0;
             word_address <= FIRST_RECORD_WORD;
           end
 
-        STREAM:
+        STREAM: begin
+          // No record is left to pop once all_written is set
+          if (group_free && all_written) begin
+            state        <= HEADER;
+            header_index <= '0;
+            word_address <= '0;
+          end
+
           if (queue_pop_two || queue_pop_one) begin
             group_loaded <= 1'b1;
             word_index   <= '0;
@@ -269,12 +332,8 @@ module capture_writer (
             on_last      <= 1'b0;
           end else if (group_free) begin
             group_loaded <= 1'b0;
-            if (!records_left && ended) begin
-              state        <= HEADER;
-              header_index <= '0;
-              word_address <= '0;
-            end
           end
+        end
 
         HEADER:
           if (word_push) begin
@@ -295,26 +354,31 @@ module capture_writer (
         state <= IDLE;
     end
 
-  // An odd last record takes the next queue entry as filler, and the
-  // filler bits of its third word are cleared on the way out
+  // Group register
+  // The group is loaded in every cycle in which it is free and held or
+  // rotated otherwise, so the pop decision reaches only group_loaded and
+  // never the 160 enables. A rotation rather than a shift keeps constant
+  // bits, and with them a reset term, out of the register. An odd last
+  // record takes the next queue entry as filler, and the filler bits of its
+  // third word are cleared on the way out.
   always_ff @(posedge clk_bus)
-    if (queue_pop_two || queue_pop_one)
-      group <= {queue[queue_read_next], queue[queue_read]};
-    else if (word_push)
-      group <= group >> 32;
+    if (!group_loaded || room)
+      group <= !group_loaded || on_last ? {queue[queue_read_next], queue[queue_read]} : {group[31:0], group[159:32]};
 
   // ===========================================================================
   // Word port
   // ===========================================================================
   // Records count when their last word is taken. Header word 2 is replaced
-  // by that count as it leaves the queue.
+  // by that count as it leaves the queue. No word is offered in the cycle
+  // the registered cancel arrives, which keeps the words taken after an
+  // abort to the one cycle the control reads back.
   word_t head;
 
   assign head            = words[word_read];
-  assign request         = ready && word_count != '0;
+  assign request         = ready && word_count != '0 && !cancel_copy;
   assign request_write   = 1'b1;
   assign request_address = head.address;
-  assign request_data    = state != STREAM && head.address == 23'd2 ? 32'(records) : head.data;
+  assign request_data    = !streaming && head.address == 23'd2 ? 32'(records) : head.data;
   assign busy            = state != IDLE;
 
   always_ff @(posedge clk_bus or posedge bus_rst)

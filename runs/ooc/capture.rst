@@ -190,3 +190,65 @@ crossing by crossing against the bounds of the specification. The committed
 top level does not yet instantiate these units. The
 block RAM read into the writer's record queue and the front end's
 multipliers were not placed against the floorplan.
+
+6. Writer pop decision
+======================
+
+Full run 10 placed the complete tile, and on seed 2 clk_bus reached
+119.05 MHz against 125 MHz. The worst path started at a packing register of
+the writer and passed six LUTs (word push, group free, single pop) to the
+reset pins of the 160-bit group register, with 6.46 ns of routing between
+the control and the writer.
+
+.. code-block:: text
+
+   routing   1.27  7.27 Net ..._LUT4_Z_C[3] (64,25) -> (65,38)
+   logic     0.18  7.45 Source u_capture_writer.group_TRELLIS_FF_Q_1_LSR_LUT4_Z.F
+   setup     0.29  8.40 Source u_capture_writer.group_TRELLIS_FF_Q_159.LSR
+
+The writer was changed in four ways. The end of the records (the single
+last pop and the move to the header) is registered a cycle ahead. Both
+conditions stay true from the cycle they are first met until the pop or the
+header, because no read is issued or in flight and the counts can change
+only by that pop. An assertion in simulation checks each registered flag
+against its condition in every cycle. The group register is loaded whenever
+it is free and rotated instead of shifted, so its 160 enables and data
+selects depend only on group_loaded, room and on_last, and it has no reset
+term. The state is one-hot. The start, finish, cancel, pointers and record
+count from the control are registered in the writer, except that the record
+count and read_pointer are still loaded on the direct start, because the
+control and the core sample them at fixed times after it. No word is
+offered in the cycle the registered cancel takes effect, so the words taken
+after an abort are those of the same single cycle as before.
+
+The single last record of a capture now leaves a cycle later and the header
+follows a cycle later. The record and header format, the word order, the
+record count and the status flags are unchanged.
+
+The writer alone was timed with the command of Section 1 at 167 MHz. The
+table below compares it with the figures at commit 8369081. LUT levels were
+counted on the synthesized netlist as LUT4 and distributed RAM reads between
+registers, with carry propagation counted as no level (a script kept in the
+build folder, not in the repository).
+
+=======================================  ========  ========  ==========  ===========
+Writer                                   Seed 1    Seed 2    Max levels  Ends at 5
+=======================================  ========  ========  ==========  ===========
+commit 8369081                           182.05    179.34    5           362
+registered end, loaded group, one-hot    198.41    212.68    5           33
+=======================================  ========  ========  ==========  ===========
+
+Fmax is in MHz after routing. The 362 endpoints at five levels before the
+change were mainly the group register. The 33 that remain are the queue
+and fetch counters and the word address, reached from the pop decision or
+the room test. The worst routed path on seed 1 passes five LUTs from a
+queue pointer to word_address.
+
+.. code-block:: text
+
+   logic     0.18  4.92 Source done_LUT4_A_Z_LUT4_C_Z_LUT4_Z_B_LUT4_A_Z_LUT4_Z_14.F
+   setup     0.00  5.04 Source word_address_TRELLIS_FF_Q_2.DI
+   Info: Max frequency for clock 'clk_bus': 198.41 MHz (PASS at 167.00 MHz)
+
+The limit of four LUT levels is therefore not met on these 33 endpoints,
+and the full tile has not been placed again with this writer.
