@@ -250,5 +250,13 @@ queue pointer to word_address.
    setup     0.00  5.04 Source word_address_TRELLIS_FF_Q_2.DI
    Info: Max frequency for clock 'clk_bus': 198.41 MHz (PASS at 167.00 MHz)
 
+The unit testbenches of the capture units, the capture specification and
+the SDRAM controller passed with this writer, as did the nine top-level
+capture cases. The full-length capture (``tb/unit/spec_capture/full_length.sh``)
+still gives a write efficiency of 98.17 % (8,388,608 of 8,545,025 cycles).
+The first version also registered read_pointer from the copied start, and
+both capture testbenches then stopped on the core's assertion that the
+read pointer lies between S and the write pointer at the switch.
+
 The limit of four LUT levels is therefore not met on these 33 endpoints,
 and the full tile has not been placed again with this writer.
