@@ -258,5 +258,5 @@ The first version also registered read_pointer from the copied start, and
 both capture testbenches then stopped on the core's assertion that the
 read pointer lies between S and the write pointer at the switch.
 
-The limit of four LUT levels is therefore not met on these 33 endpoints,
+The limit of four LUT levels is not met on the 33 endpoints named above,
 and the full tile has not been placed again with this writer.
