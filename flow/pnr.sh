@@ -33,10 +33,11 @@ fi
 # and the marker script writes the routed delays of the sample marker. The
 # static placer is used because HeAP's placement of the complete tile did
 # not route (full run 9), and router1 because router2 did not converge on a
-# static placement (full run 10). A seed that has not finished in 100
-# minutes is stopped and counts as failed.
+# static placement (full run 10). The complete tile routes in 45 to 90
+# minutes, against 18 for the transmit path alone, so a seed that has not
+# finished in 150 minutes is stopped and counts as failed.
 MARKER_DELAYS="$out/marker_delays.txt" \
-timeout "${PNR_TIMEOUT:-6000}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+timeout "${PNR_TIMEOUT:-9000}" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$lpf" --textcfg "$out/$top.config" \
   --seed "$seed" --placer static --router router1 \
   --pre-place flow/floorplan.py --post-route flow/marker_delays.py \
@@ -50,6 +51,6 @@ python3 "$(dirname "$0")/../scripts/timing_check.py" "$out/pnr.log" "$out/report
   --no-paths clk_tx_edge_left --no-paths clk_tx_edge_right \
   --alias adc_clk=clk_obs && check=0 || check=$?
 
-[ "$rc" -ne 124 ] || { echo "pnr: seed $seed stopped after ${PNR_TIMEOUT:-6000} s, see $out/pnr.log" >&2; exit "$rc"; }
+[ "$rc" -ne 124 ] || { echo "pnr: seed $seed stopped after ${PNR_TIMEOUT:-9000} s, see $out/pnr.log" >&2; exit "$rc"; }
 [ "$rc" -eq 0 ] || { echo "pnr: nextpnr exit $rc, see $out/pnr.log" >&2; exit "$rc"; }
 exit "$check"
