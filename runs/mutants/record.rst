@@ -72,7 +72,7 @@ M061  rtl/capture/capture_buffer.sv           and_to_or           spec_capture  
 M062  rtl/capture/capture_control.sv          bit_zero_to_one     spec_capture     equivalent  204 s
 M063  rtl/capture/capture_control.sv          decimal_off_by_one  spec_capture     missed       214 s
 M064  rtl/capture/capture_writer.sv           bit_one_to_zero     spec_capture     live        219 s
-M065  rtl/capture/capture_writer.sv           plus_to_minus       spec_capture     live        204 s
+M065  rtl/capture/capture_writer.sv           plus_to_minus       spec_capture     gone        204 s
 M066  rtl/capture/sdram_controller.sv         bit_zero_to_one     sdram            live        12 s
 M067  rtl/capture/sdram_controller.sv         equality_flip       sdram            live        15 s
 M068  rtl/capture/capture_readback.sv         and_to_or           sdram            live        14 s
@@ -103,10 +103,13 @@ M092  rtl/capture/capture_core.sv             and_to_or           spec_capture  
 M093  rtl/capture/capture_core.sv             bit_zero_to_one     spec_capture     equivalent  193 s
 M094  rtl/protection/protection_registers.sv  bit_zero_to_one     spec_protection  live          38 s
 M095  rtl/protection/protection_registers.sv  bit_zero_to_one     spec_protection  live        56 s
+M096  rtl/capture/capture_writer.sv           equality_flip       spec_capture     live        218 s
 ====  ======================================  ==================  ===============  ==========  ======
 
 Of the 42 rows, 31 are caught, 2 are missed, 7 are equivalent and 2 do
-not build. The first run missed 12 rows, each a gap in its testbench, and
+not build. M065 left the table when the capture writer was rewritten for
+the clk_bus timing of full run 10, and M096 was drawn in its place with
+seed 64 and caught (run with M001 and M064, which was caught again). The first run missed 12 rows, each a gap in its testbench, and
 Section 3 gives the checks that closed ten of them.
 
 The missed capture faults were also planted in a copy and run against the
@@ -216,14 +219,14 @@ rtl/capture/obs_frontend.sv                3       0           0         0     0
 rtl/capture/capture_core.sv                4       1           1         0     0
 rtl/capture/capture_buffer.sv              1       0           2         0     0
 rtl/capture/capture_control.sv             2       1           1         0     0
-rtl/capture/capture_writer.sv              2       0           0         0     0
+rtl/capture/capture_writer.sv              2       0           0         0     1
 rtl/capture/sdram_controller.sv            2       0           0         0     0
 rtl/capture/capture_readback.sv            2       0           0         0     0
 rtl/protection/power_monitor.sv            2       0           0         0     0
 rtl/protection/protection_registers.sv     5       0           0         1     0
 rtl/protection/pa_protection.sv            2       0           0         0     0
 rtl/common/cdc_handshake.sv                2       0           1         0     0
-Total                                     61       5          17         9     3
+Total                                     61       5          17         9     4
 ======================================  ====  ======  ==========  ========  ====
 
 5. CI
