@@ -377,3 +377,45 @@ pin latency, every case  same                                115.54 cycles on al
 LATENCY register         same                                171 core cycles
 unit testbenches         tb/unit/run_all.sh BUILD/unit_all4  all 10 pass
 =======================  ==================================  =============================================
+
+8. Flip-flop cuts, with and without the floorplan
+=================================================
+
+The datapath of commit 988aed6, with the half-band history in distributed
+RAM and the predistorter's basis history retimed (35,149 LUT4 and 35,573
+flip-flops after packing, against about 44,000 flip-flops before), was
+placed and routed alone with ``flow/ooc.sh tx_datapath 164 OUTDIR 1`` on
+``rtl/common/dpd_pkg.sv`` and every file of ``rtl/datapath``. More runs
+were started by hand on the same netlist, seed 2 with the same command and
+seeds 1 to 3 with the die-half regions of the full-device flow
+(``--pre-place`` with the antenna part of ``flow/floorplan.py`` at
+4006543~1, since the later marker regions need cells that the datapath
+alone does not have). The figures are given below.
+
+=============  ====  ==============  ==================
+Floorplan      Seed  clk Fmax (MHz)  tbl_clk Fmax (MHz)
+=============  ====  ==============  ==================
+none           1     157.26 (miss)   156.20 (miss)
+none           2     not finished    not finished
+die halves     1     178.22          156.01 (miss)
+die halves     2     175.22          155.88 (miss)
+die halves     3     181.00          155.50 (miss)
+=============  ====  ==============  ==================
+
+With the die-half regions, which is how the full device places the
+datapath, every seed meets the 164 MHz target, with worst paths of 5.5 to
+5.7 ns in the envelope shift of a predistorter and the neighbour selection
+of a combiner. Without the regions seed 1 still misses, on the envelope
+step of antenna 0 into the overflow mask (5.14 ns of route). Seed 2
+without regions had not finished routing when this record was written.
+
+.. code-block:: text
+
+   die halves, seed 3
+   clk-to-q  0.40  0.40 Source antenna[5].u_predistorter.envelope_step_TRELLIS_FF_Q_3.Q
+   setup     0.29  5.53 Source antenna[5].u_predistorter.overflow_mask_TRELLIS_FF_Q_5.LSR
+   Info: 1.22 ns logic, 4.30 ns routing
+
+tbl_clk, which is clk_bus at 125 MHz in the design, misses the 164 MHz
+target on every run (155.50 to 156.20 MHz), on the table port copies, as
+in Section 7. Hold was not checked.
