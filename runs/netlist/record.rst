@@ -217,3 +217,28 @@ not provide. With those stand-ins added, the build stops on the 32 SDRAM
 data pad buffers: Verilator reports "Unsupported: tristate in top-level IO"
 for their T inputs in the netlist, which the RTL build does not meet. So
 the figures of Section 4 belong to e6f2970.
+
+7. Complete tile after the flip-flop cuts
+=========================================
+
+The netlist smoke test was repeated with ``make netlist-smoke`` on the
+synthesized netlist of the RTL of commit 162b7c8, the netlist of full run
+11. The pads of the netlist now take a project model (``tb/netlist/pad_model.sv``)
+without the z comparison of the yosys model, which Verilator had rejected
+as a tristate in the top-level IO. The build took 1,066 s and the seven
+cases of ``NETLIST_CASES`` passed in 1,328 s in all, with every DAC sample
+of all eight antennas bit-exact against the model and the latency of 115.54
+core cycles at the pins, as on the RTL.
+
+.. code-block:: text
+
+   smoke                    PASS 92s latency 115.54 cycles (940.29 ns, spread 0.002 ns) matched 2193/2193
+   reset_core               PASS 30s latency 115.54 cycles (940.29 ns, spread 0.002 ns) matched 1493/1493
+   lane_delay               PASS 28s latency 115.54 cycles (940.29 ns, spread 0.002 ns) matched 1521/1521
+   smoke.sh: 7 cases on the netlist, 0 failed, 1328 s
+
+The four-state run (``make xcheck``) on the same netlist passed in 520 s:
+no driven output was X or Z in 12,800 samples from 2,640.8 ns to
+15,440.8 ns, STATUS read 0000020f after 105 data rows, and the run with an
+X planted on a PA alarm input reported pa_en unknown in 10,057 samples from
+5,384.2 ns.
