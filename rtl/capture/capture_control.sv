@@ -465,24 +465,50 @@ module capture_control
                    sdram_ready, aborted, overflow, done, state == WRITING, state == READY,
                    state == SETTLING || state == COPY || state == FILLING};
 
+  // The address is decoded a cycle ahead of the data, because its compare
+  // is shared with the other bus units and took eight LUT levels into
+  // read_data in full run 11. The register bus takes unit data three cycles
+  // after the request and holds the address until then.
+  logic [3:0] read_index;
+
+  always_ff @(posedge clk_bus)
+    if (bus_rst)
+      read_index <= 4'd15;
+    else
+      case (read_address)
+        ADDRESS_CAPTURE_STATUS:   read_index <= 4'd0;
+        ADDRESS_CAPTURE_CONFIG:   read_index <= 4'd1;
+        ADDRESS_RECORD_COUNT:     read_index <= 4'd2;
+        ADDRESS_PRETRIGGER_COUNT: read_index <= 4'd3;
+        ADDRESS_REFERENCE_DELAY:  read_index <= 4'd4;
+        ADDRESS_SETTLE_TIME:      read_index <= 4'd5;
+        ADDRESS_OBS_OFFSET:       read_index <= 4'd6;
+        ADDRESS_OBS_MATRIX_I:     read_index <= 4'd7;
+        ADDRESS_OBS_MATRIX_Q:     read_index <= 4'd8;
+        ADDRESS_CAPTURE_RECORDS:  read_index <= 4'd9;
+        ADDRESS_READBACK_ADDRESS: read_index <= 4'd10;
+        ADDRESS_OBS_PHASE:        read_index <= 4'd11;
+        default:                  read_index <= 4'd15;
+      endcase
+
   always_ff @(posedge clk_bus)
     if (bus_rst) begin
       read_data <= '0;
     end else begin
-      case (read_address)
-        ADDRESS_CAPTURE_STATUS:   read_data <= status;
-        ADDRESS_CAPTURE_CONFIG:   read_data <= {25'd0, capture_config};
-        ADDRESS_RECORD_COUNT:     read_data <= {10'd0, record_count};
-        ADDRESS_PRETRIGGER_COUNT: read_data <= {19'd0, pretrigger_count};
-        ADDRESS_REFERENCE_DELAY:  read_data <= {22'd0, reference_delay};
-        ADDRESS_SETTLE_TIME:      read_data <= {16'd0, settle_time};
-        ADDRESS_OBS_OFFSET:       read_data <= {4'd0, obs_offset[23:12], 4'd0, obs_offset[11:0]};
-        ADDRESS_OBS_MATRIX_I:     read_data <= obs_matrix_i;
-        ADDRESS_OBS_MATRIX_Q:     read_data <= obs_matrix_q;
-        ADDRESS_CAPTURE_RECORDS:  read_data <= {10'd0, records_shown};
-        ADDRESS_READBACK_ADDRESS: read_data <= {9'd0, readback_word};
-        ADDRESS_OBS_PHASE:        read_data <= {22'd0, arrival_phase, 7'd0, arm_tag_sync[1]};
-        default:                  read_data <= '0;
+      case (read_index)
+        4'd0:    read_data <= status;
+        4'd1:    read_data <= {25'd0, capture_config};
+        4'd2:    read_data <= {10'd0, record_count};
+        4'd3:    read_data <= {19'd0, pretrigger_count};
+        4'd4:    read_data <= {22'd0, reference_delay};
+        4'd5:    read_data <= {16'd0, settle_time};
+        4'd6:    read_data <= {4'd0, obs_offset[23:12], 4'd0, obs_offset[11:0]};
+        4'd7:    read_data <= obs_matrix_i;
+        4'd8:    read_data <= obs_matrix_q;
+        4'd9:    read_data <= {10'd0, records_shown};
+        4'd10:   read_data <= {9'd0, readback_word};
+        4'd11:   read_data <= {22'd0, arrival_phase, 7'd0, arm_tag_sync[1]};
+        default: read_data <= '0;
       endcase
     end
 
