@@ -104,11 +104,14 @@ CROSSINGS = [
     # released through its own two-flop synchronizer (Section 4.1). Lock loss
     # clears the transmit enables and DAC resets without a clock. yosys names
     # the clock-loss flop of the core clock monitor after the PLL lock logic
-    # that it feeds. The row is placed ahead of the capture rows, whose broad
+    # that it feeds, and the second stage of the capture control's core
+    # reset synchronizer after the observation reset logic that it feeds.
+    # The row is placed ahead of the capture rows, whose broad
     # patterns would otherwise bound the observation reset synchronizer.
     Crossing("reset assertion, transmit enable clear", [(ANY, ANY)],
              [r"u_reset_control\.", r"\w+_reset\.stages", r"\w+_rst(_TRELLIS|$)",
-              r"dac[ab]_(reset_n|txen)", r"core_pll_locked_\w+_TRELLIS_FF"], ports=("LSR",)),
+              r"dac[ab]_(reset_n|txen)", r"core_pll_locked_\w+_TRELLIS_FF",
+              r"obs_in_reset_LUT4_\w+_TRELLIS_FF"], ports=("LSR",)),
     Crossing("observation pairs, pair FIFO restart", [("clk_obs", "clk_core"), ("clk_core", "clk_obs")],
              [r"u_obs_frontend\.", r"u_capture_\w+\."], 8.1),
     Crossing("phase tag", [("marker", "clk_obs")], [r"u_obs_frontend\.", r"u_capture_\w+\."], 16.3,
