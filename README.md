@@ -72,12 +72,12 @@ Other targets, run outside CI:
 ## Status
 
 The figures below come from the runs named with them. The RTL of commit
-e485ed7 is the one that the testbench, unit, training-check and CI
-figures come from. The full-device run 9 placed the netlist of commit
-b7169ba, so the later RTL changes (a valid RECORD_COUNT reset value, the
-arrival phase sent again after a bus reset, and the phase-tag start of the
-observation front end, DR-36) are not in its figures. Rows that name
-another commit come from that commit.
+13e8151 is the one that the testbench, unit, training-check and CI figures
+come from (CI ran on 9630c94, which adds a seed-summary pattern). The full-device run 11, the netlist smoke test and the
+four-state run used the netlist of commit 162b7c8, which differs from
+13e8151 only in the capture control's register read decode (registered a
+cycle earlier after run 11). Rows that name another commit come from that
+commit.
 
 ### Met
 
@@ -86,7 +86,7 @@ another commit come from that commit.
 | Bit-exact model against double precision | every antenna within 0.008 dB ACPR and 0.0002 points EVM (target 0.5 dB, 0.2 points); dual-input worst ACPR -46.7 dB, EVM 1.83 %, against -40.0 dB and 5.24 % single-input | `runs/accuracy/record.rst`, commit dd8aa4a |
 | Training loop on the simulated tile | all eight antennas trained from the tile's own captures read over QSPI at 20 MHz: ACPR from -34.31 to -39.89 dB before to -45.38 to -53.04 dB after, EVM from 4.26 to 6.66 % to 0.92 to 1.88 %, NMSE from -20.0 to -24.6 dB to -33.8 to -40.2 dB; every DAC sample of the 33 runs equal to the bit-exact model | `make training-loop`, `runs/training/record.rst`, commit 9d0e4e9 |
 | Table-update protocol | both Murphi models pass: 7,234,304 states (message model) and 43,860 states (pipeline model); 20 planted protocol faults caught | `make model`, Table Update Section 11.7 |
-| Model and script tests | 217 model tests and 87 script tests pass | `make model-test`, `make script-test` |
+| Model and script tests | 217 model tests and 88 script tests pass | `make model-test`, `make script-test` |
 | Pin file | 177 of 205 balls, every top-level port located with its I/O standard and clock plan frequency; the check fails on 8 broken LPFs | `make lpf-check` |
 | Unit testbenches | 16 of 16 pass, six of them written from the specification alone (among them the SDRAM word port, the capture units driven from the registers and the power monitors and PA protection) | `make unit` |
 | Top-level testbench | 75 of 75 cases pass, every DAC sample of all eight antennas bit-exact against the model, no case listed as a known failure; the random synchronizer model tears no crossing value and moves no latency | `make tb` |
@@ -96,12 +96,13 @@ another commit come from that commit.
 | Capture | a capture of every antenna with the reference bit-exact against the DAC samples and the observation against the ADC stimulus; the pairing offset the same in every capture, after observation, core, bus and SDRAM resets and with clk_obs half a core cycle later (DR-4); pre-trigger counts 0 and 8,128 with a refresh pending at the trigger (DR-14); every trigger source; an overflow flagged in FAULTS bit 12 | `make tb`, cases `capture_*`, `runs/capture/top_cases.rst` |
 | SDRAM | write efficiency 98.46 % on a stream of the whole memory (specification 70 %); refresh gaps 12.448 to 12.600 us under the full stream (device 15.6 us); read capture budget closed with the SDRAM clock at 4.0 ns, window 3.3 to 4.6 ns (DR-12) | `tb/unit/sdram`, `tb/unit/spec_capture`, specification Section 13.8 |
 | Full-length capture | 3,355,440 records (109.2 ms) stored and checked, none lost, 8,388,608 words, 98.17 % write efficiency, no SDRAM model violation | `make capture-full`, `runs/capture/full_length.rst` |
-| Four-state run (Icarus, netlist of the complete tile) | no driven control or data output is X or Z in 12,800 samples from the DAC reset release to 15.44 us, SDRAM pins at their reset levels; the check reports an X planted on a PA alarm input | `make xcheck`, `runs/netlist/record.rst`, commit b6fa810 |
+| Four-state run (Icarus, netlist of the complete tile) | no driven control or data output is X or Z in 12,800 samples from the DAC reset release to 15.44 us, SDRAM pins at their reset levels; the check reports an X planted on a PA alarm input | `make xcheck`, `runs/netlist/record.rst`, netlist of 162b7c8 |
+| Netlist smoke test (complete tile) | 7 top-level cases on the synthesized netlist, every DAC sample of all eight antennas bit-exact, latency 115.54 core cycles at the pins as on the RTL | `make netlist-smoke`, `runs/netlist/record.rst`, netlist of 162b7c8 |
 | Line coverage of the RTL | 97.4 % of the RTL lines (3,092 of 3,175), 75 cases instrumented (target 90 %) | `make coverage`, `runs/coverage/record.rst`, commit 0e4ec3c |
-| Units alone at a third above their clock | predistorter 222.9 MHz, half-band 233.9 MHz, combiner 240.2 MHz, link 186.3 MHz (clk_link) and 185.6 MHz (clk_core), DAC transmitters 373.0 MHz and 224.7 MHz, register bus 189.4 MHz, correction file 190.3 MHz, table loader 289.6 MHz; capture core 190.29 MHz, capture buffer 270.49 and 251.76 MHz, capture control 199.00 MHz, capture writer 182.05 MHz, observation front end 235.35 MHz (target 82 MHz), SDRAM scheduler 190.66 MHz, readback 181.49 MHz, power monitor 186.1 MHz, PA protection 293.3 MHz, protection registers 207.4 MHz | `runs/ooc/` |
-| Packing of the complete tile | the whole design maps onto the LFE5U-85F with the pin file: 48,523 of 83,640 logic cells, 58,723 flip-flops, 177 of 208 EBR, 136 of 156 multipliers, 146 I/O sites, 3 of 4 PLLs, 111 I/O logic cells | `make pack-check`, `runs/full/run9.rst` |
-| Planted faults | 51 live rows, each caught when it was last run: the LPF, the model, at least one in every unit of the transmit path and control, and at least one in every file of the capture, SDRAM and protection units, the handshake, the reference monitor and the divider sequence; 15 rows missed and listed, 12 of them in the capture and protection units (known issue 13); CI's 14 rows all caught at b28fae9 | `make mutants-all` in parts, `make mutants`, `runs/mutants/record.rst` |
-| CI time | 11 min 22 s for `.ci/run` on a clean clone of 5837cc1 with an empty HOME (9 min 32 s at e485ed7), on the 15-core machine while five placement runs shared it | `.ci/run` |
+| Units alone at a third above their clock | predistorter 206.5 to 233.8 MHz on five seeds, half-band 214.2 and 219.5 MHz, combiner 240.2 MHz, link 186.3 MHz (clk_link) and 185.6 MHz (clk_core), DAC transmitters 373.0 MHz and 224.7 MHz, register bus 189.4 MHz, correction file 190.3 MHz, table loader 289.6 MHz; capture core 190.29 MHz, capture buffer 270.49 and 251.76 MHz, capture control 199.00 MHz, capture writer 198.41 and 212.68 MHz, observation front end 235.35 MHz (target 82 MHz), SDRAM scheduler 190.66 MHz, readback 181.49 MHz, power monitor 191.5 and 200.1 MHz, PA protection 293.3 MHz, protection registers 221.5 and 222.7 MHz; the transmit datapath with the die-half regions 175.22 to 181.00 MHz on three seeds | `runs/ooc/` |
+| Packing of the complete tile | the whole design maps onto the LFE5U-85F with the pin file: 47,857 of 83,640 logic cells, 50,035 flip-flops, 471 distributed RAM cells, 177 of 208 EBR, 136 of 156 multipliers, 146 I/O sites, 3 of 4 PLLs, 111 I/O logic cells | `make pack-check`, netlist of 162b7c8 |
+| Planted faults | 61 live rows, each caught when it was last run: the LPF, the model, at least one in every unit of the transmit path and control, and at least one in every file of the capture, SDRAM and protection units, the handshake, the reference monitor and the divider sequence; 5 rows missed and listed (known issue 13); CI's 14 rows all caught at 162b7c8 | `make mutants-all` in parts, `make mutants`, `runs/mutants/record.rst` |
+| CI time | 12 min 17 s for `.ci/run` on a clean clone of 9630c94 with an empty HOME, on the 15-core machine while four placement runs shared it | `.ci/run` |
 
 ### Known issues
 
@@ -113,25 +114,24 @@ another commit come from that commit.
    smallest clock-to-output exceeds the largest hold time. Hold against
    global clock skew, minimum routing delays, between unrelated clocks and
    on the pad side of the gearboxes and I/O registers is not checked.
-2. **The complete tile is not placed and routed.** With the observation,
-   capture, SDRAM and protection units in, the design holds 58,723
-   flip-flops (70 % of the device). nextpnr's static placer, which placed
-   runs 3 to 7, stopped making progress in its strict legalisation on
-   seven seeds, with and without the floorplan regions, also after the
-   observation pair FIFO moved into a block RAM (`runs/full/run8.rst`).
-   HeAP places the tile once its attempt limit is removed, but router1 left
-   about 177,000 wires overused and stopped converging, and router2 on
-   three seeds (run 9) came down to 36,000 to 46,000 overused wires within
-   seven iterations and then rose again (`runs/full/run9.rst`). Two more
-   router2 runs, one without the floorplan regions and one with router2's
-   alternative weights, had not reached a result when this release was
-   made. So no timing figure, crossing check, hold check
-   or bitstream exists for the complete tile, and the seed rule is not met.
-   The last routed run is run 7 of the transmit path alone (e6f2970), which
-   met every clock on two seeds of four. Lowering the logic density where
-   the placement congests (the flip-flops of the power-result crossing and
-   the correction registers are the largest new and old contributors) and
-   a floorplan region for each new unit beside its pins are the next steps.
+2. **The complete tile misses clk_core and clk_bus.** After 8,700
+   flip-flops that the design did not need were removed (half-band history
+   in distributed RAM, predistorter history retimed, power results read
+   between two counts), the static placer legalises the complete tile and
+   router1 routes it (`runs/full/run10.rst`). In run 11 (162b7c8) four of
+   eight seeds finished routing and none of them meets every clock, so the
+   seed rule is not met and no usable bitstream exists. clk_core reaches
+   108.46 to 136.56 MHz against 122.88 MHz and meets only on seed 8, with a different worst path on every seed (the
+   elastic buffer's release slot, the capture core's buffer write, the mute
+   control's reset term), each short in logic and long in route, because
+   the control and capture units are pressed between the two antenna
+   halves of the floorplan. clk_bus reaches 114.48 to 123.64 MHz against
+   125 MHz on one path, the capture control's register decode into its
+   read data, which was registered a cycle earlier after the run (13e8151)
+   but not yet placed. Routing takes 59 to 78 minutes on the seeds that
+   finish, against 18 for the transmit path alone, and seeds 2, 5 and 7
+   were stopped by the 150-minute limit with thousands of arcs left
+   (`runs/full/run11.rst`).
 3. **Some arrival and clock faults are caught only in part.** The elastic
    buffer flags a release that leaves the input slot of its first clean
    release (specification Section 5.2), but that slot is taken again after
@@ -150,23 +150,25 @@ another commit come from that commit.
    placed with it. The multiplier rows of design review DR-10 must be
    allocated again, and 136 of 156 multipliers are now in use.
 5. **EBR, multiplier and LUT use differ from the estimates.** Synthesis of
-   b7169ba gives 44,733 LUTs (counting a carry cell as two) against
-   48,900 estimated, 177 of 208 EBR against 119 and 136 multipliers against
-   100. The tables take 128 EBR instead of 64, because a true dual-port
-   block port is at most 18 bits wide (specification Section 10.4), and the
-   predistorters take 88 multipliers instead of 56 for the cross terms of
-   DR-15. Per unit, `scripts/unit_utilization.py` prints the figures against
-   the estimates (`make release`). The design uses 58,723 of 83,640
-   flip-flops (70 %), which is what the placer struggles with
-   (`runs/full/run8.rst`).
+   162b7c8 gives 43,555 LUTs (counting a carry cell and a distributed RAM
+   cell as two) against 48,900 estimated, 177 of 208 EBR against 119 and
+   136 multipliers against 100. The tables take 128 EBR instead of 64,
+   because a true dual-port block port is at most 18 bits wide
+   (specification Section 10.4), and the predistorters take 88 multipliers
+   instead of 56 for the cross terms of DR-15. The predistorters hold
+   24,989 LUTs against 22,400. Per unit, `scripts/unit_utilization.py`
+   prints the figures against the estimates (`make release`). The design
+   uses 50,180 flip-flops (60 %), down from 58,723 in run 9, which the
+   static placer could not legalise (`runs/full/run10.rst`).
 6. **I/O timing rests on budgets.** nextpnr does not time the IDDRX2F and
    ODDRX2F paths at 491.52 Mb/s or the I/O-cell registers of the ADC and
    SDRAM, so the ADC input (specification Section 13.1) and the SDRAM read
    capture (Section 13.8, DR-12) are closed only in their budgets, with the
    device figures marked as assumed because they were not checked against
-   the current data sheet. The margin of the sample marker into clk_dacb
-   (2.03 ns less clock-tree skew) is written by `flow/marker_delays.py`
-   after routing but was not checked in run 9. The divider synchronization
+   the current data sheet. The sample marker reaches its samplers in 1.04
+   to 1.60 ns against its 2.03 ns in run 11, checked from the routed delays
+   that `flow/marker_delays.py` writes, less a clock-tree skew that nextpnr
+   does not report. The divider synchronization
    of specification Section 4.4 stops each edge clock and resets its
    CLKDIVF, but the RST inputs of the gearboxes are not part of it
    (ODDRX2F RST is tied low, IDDRX2F RST follows the link reset), and the
@@ -184,40 +186,58 @@ another commit come from that commit.
    accuracy run, and falls 0.6 to 4.5 dB ACPR short of the accuracy record's
    dual-input figures, as the same training on the models alone does; its
    observation has no noise beyond 12-bit quantization and one ADC phase
-   and loop delay. The netlist smoke test was not repeated on the netlist
-   of the complete tile: its build stops because Verilator does not accept
-   the tristate of the 32 SDRAM data pad buffers in the netlist, so its last
-   figures (7 cases bit-exact) are those of e6f2970
-   (`runs/netlist/record.rst`).
+   and loop delay. The netlist smoke test runs seven cases of the 75.
 8. **Coverage limits.** Only line coverage was measured, not branch or
    expression coverage, and the unit testbenches are not counted. The
    observation front end was changed after the coverage run (DR-36).
 9. **Icarus does not accept the RTL** (`correction_file.sv` line 222 and
    others), so the four-state run is made on the synthesized netlist only.
-10. **Transmit datapath alone misses 164 MHz.** The bank tag of the neighbour
-    bus (the worst path of run 7) is now registered a cycle ahead in each
-    combiner, but the datapath alone reaches only 102.99 to 140.21 MHz
-    without the floorplan on later runs, with its worst paths inside one
-    interpolator or predistorter spread over the die
-    (`runs/ooc/tx_datapath.rst`, Section 7). The table ports, on clk_bus at
-    125 MHz in the design, reach 120.25 to 155.23 MHz alone.
+10. **Transmit datapath alone meets 164 MHz only with the floorplan.** With
+    the die-half regions of the full-device flow, the datapath alone reaches
+    175.22 to 181.00 MHz on three seeds, and without them 157.26 MHz on
+    seed 1 (`runs/ooc/tx_datapath.rst`, Section 8). The table ports, on
+    clk_bus at 125 MHz in the design, reach 155.50 to 156.20 MHz alone
+    against the 167 MHz that a third above clk_bus would be.
 11. **router1 stall not fixed.** Runs 3 to 7 lost one seed in four to a
     router1 stall, which fills with the constant pins of the multipliers
     (`runs/full/router_stall.rst`). A pre-route script that gave them one
-    constant source per region did not remove it, and the release flow now
-    routes with router2 for another reason (`runs/full/run8.rst`).
+    constant source per region did not remove it. In run 11 of the complete
+    tile seed 6 stalled the same way with 144 arcs left, and every other
+    route slowed to a few arcs a second over its last 20,000 arcs.
 12. **Planted-fault table order.** Rows M005 to M007 were drawn and run
     before they were committed, not after. Every later row was committed
     before its first run.
-13. **Planted faults missed.** Fifteen rows of `tests/mutants.tsv` are
-    listed as `missed`. Three are old: M018 (the port B reset of a table
-    RAM, in the `ifdef SYNTHESIS` branch that no RTL simulation compiles),
-    M044 (the core clock check firing after two quiet reference edges, which
-    the testbench never produces while clk_core runs) and M052 (the frame
-    lane's LANE_DELAY write decode, which the control unit testbench never
-    writes). Twelve are gaps of `tb/unit/spec_capture` (M057, M058, M059,
-    M063, M082, M083, M084, M086) and `tb/unit/spec_protection` (M073, M088,
-    M089, M094), listed in `runs/mutants/record.rst`. The capture core and
-    the protection registers have one live row each. M021, M031 and M033
-    left the table when their lines were removed. CI runs 14 of the live
-    rows (`MUTANTS_CI`), and `make mutants-all` runs all of them.
+13. **Planted faults missed.** Five rows of `tests/mutants.tsv` are listed
+    as `missed`: M018 (the port B reset of a table RAM, in the
+    `ifdef SYNTHESIS` branch that no RTL simulation compiles), M044 (the
+    core clock check firing after two quiet reference edges, which the
+    testbench never produces while clk_core runs), M052 (the frame lane's
+    LANE_DELAY write decode, which the control unit testbench never
+    writes), M058 (the capture writer's pointer taken one core cycle late,
+    which changes nothing unless it lies exactly 8,192 records behind) and
+    M063 (a settings copy timed out one bus cycle early, still inside the
+    specification's bound). Ten more that `tb/unit/spec_capture` and
+    `tb/unit/spec_protection` missed at first are caught since checks were
+    added (`runs/mutants/record.rst`). M021, M031, M033 and M065 left the
+    table when their lines were removed. CI runs 14 of the live rows
+    (`MUTANTS_CI`), and `make mutants-all` runs all of them; the whole
+    table was not run again after the last changes.
+14. **Power results need the count bracket.** POWER_MEAN and POWER_PEAK are
+    read straight from the result registers in clk_core, so a read taken
+    while a window loads can return a mixed value. The host must read
+    POWER_COUNT before and after and use the results only when both agree
+    (specification Section 12.3). If clk_core stops within the 14 cycles
+    of a load, the results read mixed and the count does not show it. An
+    early load of the power monitors, when the output grid is re-phased,
+    puts the rotating sums and peaks out of step with their antennas for
+    the rest of that window (`runs/ooc/protection.rst`).
+15. **Crossing rows matched by unit.** The seed summary holds the capture,
+    observation and protection crossings by the unit prefix of the
+    capturing register, so a new register in those units is bounded by the
+    row that covers its clocks rather than failing as unlisted. The bounds
+    of those rows are the same (8.0 or 8.1 ns). The result registers read
+    by the register port are reached from several clocks with no known
+    launch clock and are held to 8.0 ns.
+16. **Capture writer depth.** 33 endpoints of the capture writer (its queue
+    and fetch counters and the word address) still sit behind five LUT
+    levels (`runs/ooc/capture.rst`, Section 6).
