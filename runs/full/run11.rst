@@ -108,8 +108,8 @@ after the request and holds the address until then, so the port's timing
 is unchanged, and the unit and capture testbenches pass. It was not placed
 and routed before this record. No change was made for the clk_core paths,
 since each needs a cycle in a path whose timing the specification fixes
-(the mute, the capture alignment, the release slot), and those were not
-made and verified in the time left.
+(the mute, the capture alignment, the release slot), and no such change
+was made and tested before this record.
 
 5. Outcome
 ==========
