@@ -100,7 +100,8 @@ An unknown command is ignored until qspi_cs_n rises.
 Registers are 32 bits wide at word addresses. The global registers are
 listed below. Reads of reserved bits return zero, and reads of write-only
 addresses return zero. An address that is not listed reads zero and ignores
-writes, with no FAULTS bit. ARRIVAL, RELEASE_POINT, CRC_ERRORS and
+writes, with no FAULTS bit, and a write to a read-only register is ignored
+in the same way. ARRIVAL, RELEASE_POINT, CRC_ERRORS and
 LANE_OFFSET are served by the core domain. While the core is in reset or
 its clock has stopped they read zero and the read sets FAULTS bit 8. STATUS
 bits 1, 2 and 8 come from the core as well and read zero meanwhile, and
@@ -124,16 +125,24 @@ Address    Name            Type   Fields
 24'h0005   SWAP            RW     write bit 0 = 1 to arm; read: 0 pending, 1 active bank,
                                   9:8 sequence count
 24'h0006   RELEASE_POINT   RW     1:0 release point R (Section 5.2 of the specification)
-24'h0007   ARRIVAL         RO     1:0 arrival phase A at the last lock, 8 latency fault at that lock
-24'h0008   FRAME_LENGTH    RW     15:0 samples per frame, 16 to 65,535
+24'h0007   ARRIVAL         RO     1:0 arrival phase A at the last release of the elastic buffer (a lock,
+                                  a fill fault or the end of a core reset), zero from a core reset
+                                  until the next release, 8 latency fault at that release
+24'h0008   FRAME_LENGTH    RW     15:0 samples per frame, 16 to 65,535 (values below 16 must not be
+                                  written)
 24'h0009   CRC_ERRORS      RO     15:0 count of CRC errors, saturating, cleared by LINK_RESET
 24'h000A   LATENCY         RO     15:0 baseband pin to DAC pin latency, core cycles (constant)
 24'h000B   PA_ENABLE       RW     7:0 PA enable per antenna
-24'h000C   PA_ALARM        RO     7:0 PA alarm inputs
+24'h000C   PA_ALARM        RO     7:0 one while pa_alarm_n[k] is low
 24'h0010   LANE_DELAY[k]   RW     6:0 input delay taps of data lane k (k = 0 to 7), 24'h0018 frame lane
                                   (reset value 11, kept through a bus reset)
 24'h0020   LANE_OFFSET[k]  RO     4:0 bit offset of data lane k found by training
 =========  ==============  =====  =======================================================================
+
+The board reset clears FAULTS, and the first lock of each PLL and of the
+link after it sets no bit. Besides its own bit, a lock loss (four CRC errors
+in a frame included), a LINK_RESET or a stop of the forwarded clock may set
+bits 1 and 3. The fourth bad word of a frame is counted in CRC_ERRORS.
 
 3.2 Correction registers
 ------------------------
@@ -165,7 +174,7 @@ entry t, e of antenna k is at 24'h10_0000 + 4096 k + 512 t + 2 e (I, bits
 16:0) and the next address (Q, bits 16:0). Writing the I word holds it in
 the loader, and writing the Q word writes the whole entry into the shadow
 bank. A Q word with no I word before it since the last entry write uses
-zero for I.
+zero for I. A bus reset drops an I word held in the loader.
 
 3.4 Observation and capture registers
 -------------------------------------

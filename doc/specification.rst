@@ -79,8 +79,8 @@ dedicated input at A4/A5.
 PLL       Site                  Input                 VCO         Outputs
 ========  ====================  ====================  ==========  ============================================
 core_pll  EHXPLL_UL (X1/Y4)     ref_clk_p over the    491.52 MHz  CLKOP / 2, 245.76 MHz, also the feedback
-                                primary network                   CLKOS / 16, 30.72 MHz (core_marker), one
-                                                                  VCO cycle (2.03 ns) late
+                                primary network                   CLKOS / 16, 30.72 MHz (core_marker),
+                                                                  1.625 VCO cycles (3.31 ns) late
 dacb_pll  EHXPLL_LR (X124/Y94)  ref_clk_p over the    491.52 MHz  CLKOP / 2, 245.76 MHz, also the feedback
                                 primary network
 bus_pll   EHXPLL_UR (X125/Y4)   osc_25m (25 MHz) at   625 MHz     CLKOP / 5, 125 MHz (clk_bus), also the
@@ -128,7 +128,7 @@ its own divided clock, because the right edge clock can only come from a
 right-hand PLL, and its divider can start in either phase. Seven primary
 networks are used, at the DCCA sites given above.
 
-The sample marker is the 30.72 MHz CLKOS output of the core PLL, set 1.75
+The sample marker is the 30.72 MHz CLKOS output of the core PLL, set 1.625
 VCO cycles (3.31 ns) after CLKOP. Its rising edge is sampled in clk_core and
 in clk_dacb on both clock edges, inside the window of Section 5.1. This fixes the phase of the core's
 four-cycle output grid against the reference, tells which phase each
@@ -700,7 +700,10 @@ stop of clk_core while the core PLL still reports lock, is caught, and the
 outputs resume at the same latency.
 
 The release point R is a constant from the bitstream that the host may
-overwrite with a calibrated value (RELEASE_POINT). No reset clears it, so
+overwrite with a calibrated value (RELEASE_POINT). A new value applies at the
+next release (a lock, a fill fault or the end of a core reset). After a core
+reset the buffer releases from the next frame start, so F in Section 12.1 is
+a frame start. No reset clears R, so
 every reset and every relock of one tile, and every tile of an array with the
 same board timing, gives the same count of samples from input to output. The
 host calibrates R once per board type as (A + FILL_MIN + 2) mod 4, which
@@ -784,7 +787,8 @@ byte and CRC good on every word between them. Once locked, a flywheel
 predicts the next frame start. A word with FS set at any other position, or
 FS clear at the predicted position, is a mark fault. The lock is lost on any
 mark fault, on four CRC errors within one frame, or when the forwarded clock
-stops.
+stops. A FRAME_LENGTH write applies at once. While the link is locked, the
+next frame start off the new length is a mark fault, and the link relocks.
 
 6.3 Training, lane delay and bit offset
 ---------------------------------------
@@ -798,6 +802,8 @@ so the range is set as follows. A data lane may trail the frame lane by 0 to
 15 bits or lead it by 1 to 16 bits, and LANE_OFFSET holds the trail modulo 32
 (0 to 15 for a trailing lane, 16 to 31 for a lane that leads by 32 minus that
 value). The word of sample n is taken from every data lane at that offset.
+One sample with TR set and a good SYNC byte sets the offsets, and lanes
+without skew need no training.
 LANE_OFFSET[8] gives the frame lane's own word boundary against the
 receiver's bit counter and is for information only. The offsets are kept
 through every reset and cleared only by configuration, so the link relocks
@@ -1034,7 +1040,8 @@ Event                                               First transmitted row
 ==================================================  ======================
 CRC error in row b                                  b + 65
 Link lock at frame start L (after a loss, a mark    L + 64
-fault or training)
+fault or training, where L is the first frame
+start with TR clear)
 Any other cause, F the first row released after     F + 64
 it ends
 ==================================================  ======================
@@ -1680,9 +1687,11 @@ DAC board                                skew between a DAC clock and any of its
                                          +/-0.10 ns
 LVDS25E output                           delay of an LVCMOS25 output in the Trellis timing
                                          database, and 0 to 0.05 ns more for the resistor network
-QSPI host                                qspi_sclk high and low for at least 22.5 ns, output 0 to
-                                         6 ns after the falling edge, input setup 5 ns and hold
-                                         2 ns, qspi_io released within 10 ns of the falling edge
+QSPI host                                qspi_sclk high and low for at least 22.5 ns, qspi_cs_n
+                                         high for at least 50 ns between transactions, output 0
+                                         to 6 ns after the falling edge, input setup 5 ns and
+                                         hold 2 ns, qspi_io released within 10 ns of the falling
+                                         edge
 QSPI board and pads                      traces 0 to 1 ns each way and matched within +/-0.5 ns,
                                          ball to first flop 1.0 to 4.0 ns with at most +/-2.0 ns
                                          between qspi_sclk and qspi_io, register to ball 2.8 to
@@ -1968,7 +1977,8 @@ Data Sheet (External Switching Characteristics). That interface delays the
 data in the vendor's ECLK_CENTERED mode, which nextpnr-ecp5 0.11.1 writes
 into the bitstream as 11 taps. The receiver runs each DELAYF in
 USER_DEFINED mode from LANE_DELAY, which resets to the same 11 taps on all
-nine lanes. A host that sets a lane to tap 0 makes its data reach the
+nine lanes. A LANE_DELAY write moves that lane's delay at once, one tap per
+four clk_link cycles. A host that sets a lane to tap 0 makes its data reach the
 IDDRX2F 11 taps earlier than in the data sheet's case, which moves 0.22 to
 0.33 ns of the window from hold to setup. The budget at both settings is
 given in the table below.
@@ -2179,6 +2189,7 @@ Figure                                               Value               Source
 ===================================================  ==================  ============================
 qspi_sclk period                                     at least 50 ns      the specification's 20 MHz
 qspi_sclk high and low time                          at least 22.5 ns    assumed
+qspi_cs_n high between transactions                  at least 50 ns      assumed
 Host output after the falling edge                   0 to 6 ns           assumed
 Host input setup and hold                            5 ns, 2 ns          assumed
 Host release of qspi_io after the falling edge       at most 10 ns       assumed

@@ -43,7 +43,8 @@ Step    Side      Action
                   correction or SWAP write is refused with FAULTS bit 9.
 3       bus       Waits until the write pipelines of the loader and of the correction
                   registers are empty and the acknowledge is low, then raises the request
-                  with the target count (count + 1).
+                  with the target count (count + 1). With no write in flight, the request
+                  rises within 8 bus cycles of the arm.
 4       core      Sees the request through its synchronizer and arms. At the next released
                   frame start, or at the next sample slot while the link is not locked, it
                   tags samples with the new bank and sets its count to the target.
