@@ -44,10 +44,13 @@ module link_framer (
     else
       slot <= slot + 3'd1;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst)
-      word_toggle <= 1'b0;
-    else if (slot == 3'd7)
+  // A link reset leaves every event toggle as it is, because the core side
+  // keeps its last sample and would take a cleared toggle for a new event.
+  // The slot and lock state are cleared at once, so no toggle moves in reset.
+  initial word_toggle = 1'b0;
+
+  always_ff @(posedge clk)
+    if (slot == 3'd7)
       word_toggle <= ~word_toggle;
 
   // ===========================================================================
@@ -366,8 +369,6 @@ module link_framer (
       word_frame_start <= 1'b0;
       word_error       <= 1'b0;
       word_training    <= 1'b0;
-      crc_toggle       <= 1'b0;
-      mark_toggle      <= 1'b0;
       crc_error_count  <= '0;
     end else begin
       word_valid <= 1'b0;
@@ -382,7 +383,6 @@ module link_framer (
           word_training <= word_good && mark_training;
 
           if (!word_good) begin
-            crc_toggle <= ~crc_toggle;
             if (crc_error_count != 16'hFFFF)
               crc_error_count <= crc_error_count + 16'd1;
           end
@@ -390,7 +390,6 @@ module link_framer (
           // Mark out of place
           if (word_good && mark_frame_start != position_last) begin
             locked      <= 1'b0;
-            mark_toggle <= ~mark_toggle;
             since_valid <= mark_frame_start;
             since_start <= '0;
 
@@ -431,6 +430,18 @@ module link_framer (
             since_start <= since_start + 16'd1;
         end
       end
+    end
+
+  // Fault toggles, left alone by a link reset like the word toggle
+  initial crc_toggle  = 1'b0;
+  initial mark_toggle = 1'b0;
+
+  always_ff @(posedge clk)
+    if (phase == 3'd2 && locked) begin
+      if (!word_good)
+        crc_toggle <= ~crc_toggle;
+      if (word_good && mark_frame_start != position_last)
+        mark_toggle <= ~mark_toggle;
     end
 
   // ===========================================================================
