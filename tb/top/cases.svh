@@ -1651,6 +1651,72 @@ task automatic case_unmapped_reads;
   finish_rows();
 endtask
 
+// ---------------------------------------------------------------------------
+// Link reset after a fault
+// ---------------------------------------------------------------------------
+// FAULTS is read with the link running, written back with the value read,
+// and must then read zero
+task automatic expect_faults(input string label, input logic [31:0] required, input logic [31:0] clear);
+  logic [31:0] word;
+  expect_stream_running($sformatf("%s: FAULTS", label));
+  read_word(REG_FAULTS, word);
+  figure($sformatf("%s_faults=%h", label, word));
+  if ((word & required) !== required)
+    fail($sformatf("%s: FAULTS reads %h, expected bits %h set", label, word, required));
+  if ((word & clear) !== 32'h0)
+    fail($sformatf("%s: FAULTS reads %h, expected bits %h clear", label, word, clear));
+  write_word(REG_FAULTS, word);
+  expect_register(REG_FAULTS, 32'hFFFF_FFFF, 32'h0, $sformatf("%s: FAULTS written back with %h", label, word));
+endtask
+
+// No bad word follows the LINK_RESET, so its relock must set neither the
+// CRC error nor the mark fault. Bits that the reset and the relock set of
+// their own are cleared with the others.
+task automatic link_reset_after(input string label);
+  real at_ns;
+  int  row, resume_row;
+  row = link.last_row;
+  soft_reset(1, at_ns);
+  retrain(64);
+  wait_restart(row);
+  resume_row = relock_resume(link.restart_row);
+  add_event($sformatf("%s_link_reset", label), at_ns, 1000.0, resume_row);
+  if (negative == "fault_after_reset")
+    crc_error_at(resume_row + 4);
+  wait_row(resume_row + 16);
+  expect_faults($sformatf("%s_reset", label), 32'h0, 32'h5);
+endtask
+
+task automatic case_link_reset_faults;
+  int row;
+  bring_up();
+  run_whole_program();
+  wait_row(release_row + 64 + 16);
+  expect_faults("start", 32'h0, 32'h0);
+
+  // Reset with no fault before it
+  link_reset_after("clean");
+
+  // Mark fault, then the relock without the host
+  row = next_frame_start(link.last_row + 8) + 5;
+  link.mark_valid[row] = 1'b1;
+  wait_row(row);
+  add_event("mark_fault", link.row_end_ns[row], 400.0, relock_resume(row + 1));
+  wait_row(relock_resume(row + 1) + 16);
+  expect_faults("mark", 32'h4, 32'h0);
+  link_reset_after("mark");
+
+  // CRC error
+  row = next_frame_start(link.last_row + 8) + 7;
+  crc_error_at(row);
+  wait_row(row + 65 + 16);
+  expect_faults("crc", 32'h1, 32'h0);
+  link_reset_after("crc");
+
+  finish_rows();
+  expect_transmitting();
+endtask
+
 `include "cases_latency.svh"
 
 // ---------------------------------------------------------------------------
@@ -1715,6 +1781,7 @@ initial begin wait (case_go); if (case_name == "adc_clock_stop"                 
 initial begin wait (case_go); if (case_name == "qspi_unknown_command"           ) begin claimed = 1'b1; case_qspi_unknown_command(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "qspi_select_in_reset"           ) begin claimed = 1'b1; case_qspi_select_in_reset(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "unmapped_reads"                 ) begin claimed = 1'b1; case_unmapped_reads(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "link_reset_faults"              ) begin claimed = 1'b1; case_link_reset_faults(); finish_case(); end end
 `include "cases_clocks.svh"
 
 `include "cases_protection.svh"

@@ -1,5 +1,5 @@
 // ===========================================================================
-// cases_latency.svh -- arrival, release and crossing cases
+// cases_latency.svh -- arrival, release, pin latency and crossing cases
 // ===========================================================================
 
 // ---------------------------------------------------------------------------
@@ -233,9 +233,149 @@ task automatic case_core_clock_stop_turns;
   expect_transmitting();
 endtask
 
+// ---------------------------------------------------------------------------
+// Pin-to-pin latency over the link phase
+// ---------------------------------------------------------------------------
+// Input sample x[m] leaves as z[2(m + 7) + 1]. Its latency runs from the end
+// of the last bit of row m's frame-lane word at bb_frame_p to the first bit
+// of that DAC word at DAC A's pins. The link phase steps across one window
+// of four core cycles, and at each phase the host calibrates the release
+// point as it would for a board type.
+localparam int  LATENCY_PHASES       = 16;
+localparam int  LATENCY_MEASURE_ROWS = 24;
+localparam real LATENCY_WINDOW       = 2.0;
+
+int    pin_latency_register = 0;
+int    pin_latency_count    = 0;
+int    pin_latency_outside  = 0;
+real   pin_latency_min      = 1.0e9;
+real   pin_latency_max      = -1.0e9;
+real   pin_latency_sum      = 0.0;
+string pin_latency_arrivals = "";
+
+// Clock stop and relock at the phase, and again once the release point has
+// been written for the arrival that the lock reported. The relock is
+// repeated while the arrival moves, which a synchronizer that resolves at
+// random can make it do near a clock edge.
+task automatic relock_calibrated(input real phase_ns, input string label, output int resume_row,
+                                 output int arrival);
+  logic [31:0] word;
+  int          lock_row, point;
+  for (int attempt = 0; attempt < 4; attempt++) begin
+    stop_link_at(link.last_row + 1, 30, phase_ns, label);
+    shift_follow_row = link.restart_row;
+    lock_row   = next_frame_start(link.restart_row) + frame_length;
+    resume_row = relock_resume(link.restart_row);
+    wait_row(lock_row + 4);
+    read_word(REG_ARRIVAL, word);
+    arrival = word[1:0];
+    point   = (arrival + 12 + 2) % 4;
+    if (point == release_point)
+      break;
+    if (attempt == 3) begin
+      fail($sformatf("%s: arrival %0d with release point %0d after four relocks", label, arrival,
+                     release_point));
+      break;
+    end
+    write_word(REG_RELEASE_POINT, point);
+    release_point = point;
+    if (link.last_row >= resume_row - 2)
+      fail($sformatf("%s: release point written at row %0d, after the resume at row %0d", label,
+                     link.last_row, resume_row));
+  end
+  read_arrival(label, 1'b0);
+endtask
+
+task automatic measure_pin_latency(input real phase_ns, input int resume_row, input int arrival);
+  int  j;
+  real at_ns, latency, low, high;
+  low  = 1.0e9;
+  high = -1.0e9;
+  wait_row(resume_row + LATENCY_MEASURE_ROWS + 24);
+  for (int m = resume_row - 7; m < resume_row - 7 + LATENCY_MEASURE_ROWS; m++) begin
+    j = 2 * (m + 7 - release_row) + 1;
+    for (int antenna = 0; antenna < 4; antenna++)
+      if (expected_words[j][antenna] !== link.file_data[m][antenna])
+        fail($sformatf("expected sample %0d of antenna %0d is %h, not x[%0d] = %h", j, antenna,
+                       expected_words[j][antenna], m, link.file_data[m][antenna]));
+    if (!observed[0][j]) begin
+      fail($sformatf("phase %0.2f ns: DAC A never showed x[%0d] (sample %0d)", phase_ns, m, j));
+      continue;
+    end
+
+    // The plant times the even sample z[2(m + 7)], half an input sample
+    // early, which is the count of seven input samples of half-band delay
+    at_ns   = observed_ns[0][negative == "pin_latency" ? j - 1 : j];
+    latency = (at_ns - link.row_frame_end_ns[m]) / CORE_NS;
+    if (latency < low) low = latency;
+    if (latency > high) high = latency;
+    pin_latency_count++;
+    pin_latency_sum += latency;
+    if (latency > pin_latency_register + LATENCY_WINDOW || latency < pin_latency_register - LATENCY_WINDOW) begin
+      pin_latency_outside++;
+      if (pin_latency_outside <= 4)
+        fail($sformatf("phase %0.2f ns: x[%0d] latency %0.3f cycles, LATENCY reads %0d", phase_ns, m,
+                       latency, pin_latency_register));
+    end
+  end
+  if (low < pin_latency_min) pin_latency_min = low;
+  if (high > pin_latency_max) pin_latency_max = high;
+  pin_latency_arrivals = {pin_latency_arrivals, pin_latency_arrivals == "" ? "" : ",",
+                          $sformatf("%0d/%0d", arrival, (release_point - arrival - 12 + 16) % 4)};
+  $display("%0t tb_top: latency_pins phase %7.3f ns arrival %0d release point %0d latency %0.3f..%0.3f cycles",
+           $realtime, phase_ns, arrival, release_point, low, high);
+endtask
+
+task automatic case_latency_pins;
+  int          phases, resume_row, arrival;
+  real         phase_ns, offset_ns, mean;
+  logic [31:0] word;
+  if (!$value$plusargs("latency_phases=%d", phases)) phases = LATENCY_PHASES;
+  if (!$value$plusargs("latency_offset_ns=%f", offset_ns)) offset_ns = 0.0;
+  bring_up();
+  run_whole_program();
+  read_word(REG_LATENCY, word);
+  pin_latency_register = word[15:0];
+
+  // The first lock, at the phase of every other case
+  resume_row = release_row + 64;
+  wait_row(resume_row + 4);
+  read_word(REG_ARRIVAL, word);
+  arrival = word[1:0];
+  if ((release_point - arrival - 12 + 16) % 4 != 2)
+    relock_calibrated(0.0, "reference", resume_row, arrival);
+  measure_pin_latency(0.0, resume_row, arrival);
+
+  for (int k = 0; k < phases; k++) begin
+    phase_ns = offset_ns + (4.0 * k / phases - 2.0) * CORE_NS;
+    if (link.last_row + 500 > rows) begin
+      fail($sformatf("stream of %0d rows too short for phase %0d of %0d", rows, k + 1, phases));
+      break;
+    end
+    relock_calibrated(phase_ns, $sformatf("phase_%0d", k), resume_row, arrival);
+    measure_pin_latency(phase_ns, resume_row, arrival);
+  end
+
+  mean = pin_latency_count > 0 ? pin_latency_sum / pin_latency_count : 0.0;
+  figure($sformatf("pin_latency=%0.3f..%0.3f mean %0.3f cycles (%0.1f..%0.1f mean %0.1f ns) samples=%0d",
+                   pin_latency_min, pin_latency_max, mean, pin_latency_min * CORE_NS,
+                   pin_latency_max * CORE_NS, mean * CORE_NS, pin_latency_count));
+  figure($sformatf("latency_register=%0d phases=%0d offset=%0.3fns arrival/wait=%s", pin_latency_register,
+                   phases + 1, offset_ns, pin_latency_arrivals));
+  if (pin_latency_outside > 0)
+    fail($sformatf("%0d of %0d latencies more than %0.1f cycles from LATENCY", pin_latency_outside,
+                   pin_latency_count, LATENCY_WINDOW));
+  expect_register(REG_LATENCY, 32'hFFFF, pin_latency_register, "LATENCY at the end");
+
+  wait_row(link.last_row + 100);
+  #2500.0;
+  expect_transmitting();
+endtask
+
 initial begin wait (case_go); if (case_name == "core_clock_stop_turns"   ) begin claimed = 1'b1; case_core_clock_stop_turns(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "arrival_three_cycles"    ) begin claimed = 1'b1; case_arrival_three_cycles(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "latency_fault_core_reset") begin claimed = 1'b1; case_latency_fault_core_reset(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "arrival_uncertain"       ) begin claimed = 1'b1; case_arrival_uncertain(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "crossing_tear"           ) begin claimed = 1'b1; case_crossing_tear(); finish_case(); end end
 initial begin wait (case_go); if (case_name == "frame_length_tear"       ) begin claimed = 1'b1; case_frame_length_tear(); finish_case(); end end
+initial begin wait (case_go); if (case_name == "latency_pins"            ) begin claimed = 1'b1; case_latency_pins(); finish_case(1'b0); end end

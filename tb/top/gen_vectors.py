@@ -104,6 +104,7 @@ class Program:
         self.rows = rows
         self.offset = offset
         self.period = None
+        self.seed = None
         self.steps = []
 
     def write(self, address, data):
@@ -350,6 +351,16 @@ def case_identity():
     return Program(64, 700, 0)
 
 
+def case_random(frame_length, rows, seed):
+    """Identity correction on full-scale random samples, so that every odd
+    output sample equals one input sample and names it by its content."""
+    def build():
+        program = Program(frame_length, rows)
+        program.seed = seed
+        return program
+    return build
+
+
 # Two copies of one period of the carriers. The testbench sends the second
 # copy again and again, and every row from LONG_PERIOD on repeats its model
 # output one period later.
@@ -414,6 +425,8 @@ CASES = {
     "divider_core_phase1": case_light(64, 1000),
     "divider_link_phase0": case_light(64, 900),
     "divider_link_phase1": case_light(64, 900),
+    "link_reset_faults": case_light(16, 1600, swap_frame=6),
+    "latency_pins": case_random(16, 6000, 20),
 }
 CASES.update({name: case_swap_protocol(name) for name in SWAP_CASES})
 CASES.update({name: case_light(64, rows) for name, rows in (
@@ -474,7 +487,11 @@ def check_periodic(program, y):
 def write_case(name, out, corrupt=None):
     program = CASES[name]()
     carriers = signals.load_case()
-    if program.period:
+    if program.seed is not None:
+        rng = np.random.default_rng(program.seed)
+        shape = (8, program.rows)
+        x = rng.integers(-32768, 32768, shape) + 1j * rng.integers(-32768, 32768, shape)
+    elif program.period:
         x = carriers[:, program.offset:program.offset + program.period]
         x = np.tile(x, (1, program.rows // program.period))
     else:

@@ -55,6 +55,7 @@ module link_bfm (
   bit               row_sent    [MAX_ROWS];
   real              row_end_ns  [MAX_ROWS];
   real              row_nominal_ns [MAX_ROWS];
+  real              row_frame_end_ns [MAX_ROWS];
   longint           slot              = 0;
   int               last_row          = -1;
   int               frame_mismatches  = 0;
@@ -301,10 +302,11 @@ module link_bfm (
       end
 
       if (row >= 0) begin
-        row_sent[row]       = 1'b1;
-        row_end_ns[row]     = bit_time((slot + 1) * 32 + max_offset);
-        row_nominal_ns[row] = start_ns + (slot + 1) * SLOT_NS;
-        last_row            = row;
+        row_sent[row]         = 1'b1;
+        row_end_ns[row]       = bit_time((slot + 1) * 32 + max_offset);
+        row_nominal_ns[row]   = start_ns + (slot + 1) * SLOT_NS;
+        row_frame_end_ns[row] = bit_time((slot + 1) * 32);
+        last_row              = row;
       end
       previous_data = current_data;
       slot++;

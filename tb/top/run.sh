@@ -44,6 +44,7 @@ all_cases=(
   ref_stop_lock_held marker_window divider_core_phase0 divider_core_phase1 divider_link_phase0 divider_link_phase1
   gearbox_relock gearbox_link_restart
   reset_access_core reset_access_link reset_access_obs reset_access_sdram reset_access_bus
+  link_reset_faults latency_pins
 )
 if [ $# -gt 0 ]; then cases=("$@"); else cases=("${all_cases[@]}"); fi
 

@@ -357,6 +357,26 @@ module tb_top;
     return latency_ref_ns + latency_shift(row);
   endfunction
 
+  // A case that writes a new release point before a relock cannot tell in
+  // which output slot the samples will leave. The first sample from the
+  // given row on sets the shift, which must be whole output samples, and
+  // every later sample is held to it.
+  int     shift_follow_row = -1;
+
+  function automatic void follow_shift(input int row, input real latency);
+    int  samples;
+    real shift;
+    if (negative == "whole_samples") latency += 1.0;
+    samples = int'($floor((latency - latency_ref_ns) / OUT_NS + 0.5));
+    shift   = samples * OUT_NS;
+    if (latency - latency_ref_ns - shift > 0.5 || latency - latency_ref_ns - shift < -0.5)
+      fail($sformatf("row %0d latency %0.2f ns, not a whole number of output samples from %0.2f ns", row,
+                     latency, latency_ref_ns));
+    shift_from_row.push_back(shift_follow_row);
+    shift_by_ns.push_back(shift);
+    shift_follow_row = -1;
+  endfunction
+
   function automatic real row_output_ns(input int j);
     int row = release_row + j / 2;
     return link.row_nominal_ns[row] + expected_latency_ns(row) + (j % 2) * OUT_NS;
@@ -575,6 +595,8 @@ module tb_top;
     latency = at_ns - link.row_nominal_ns[row] - (j % 2) * OUT_NS;
     if (negative == "latency" && row == 400) latency += 1.0;
     if (negative == "skew" && dac == 1) at_ns += 2.0;
+    if (latency_set && shift_follow_row >= 0 && row >= shift_follow_row)
+      follow_shift(row, latency);
     if (!latency_set) begin
       latency_ref_ns = latency;
       latency_set    = 1'b1;
