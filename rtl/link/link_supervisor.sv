@@ -6,6 +6,7 @@ module link_supervisor (
   input  logic clk,
   input  logic rst,
   input  logic word_toggle_synced,
+  input  logic link_resetting,
   output logic link_reset_request
 );
 
@@ -20,12 +21,19 @@ module link_supervisor (
   typedef enum logic [1:0] {RUNNING, RESETTING, STOPPED} state_t;
 
   state_t     state;
+  (* async_reg = "true" *) logic [1:0] resetting_sync;
   logic       resume;
   logic       toggle_last;
   logic       toggled;
   logic [5:0] count;
 
   assign toggled = word_toggle_synced != toggle_last;
+
+  // A link reset stops the word toggle until the divider sequence has run,
+  // so no quiet cycle is counted until it ends. The flag is set without a
+  // clock and passes two flops first.
+  always_ff @(posedge clk)
+    resetting_sync <= {resetting_sync[0], link_resetting};
 
   // A stopped clock gets a reset that is held until the clock returns. The
   // first words after the return restart the link once more, so it starts
@@ -42,7 +50,7 @@ module link_supervisor (
 
       case (state)
         RUNNING:
-          if (toggled) begin
+          if (toggled || resetting_sync[1]) begin
             count <= '0;
           end else if (count == 6'(STOP_CYCLES - 1)) begin
             count              <= '0;

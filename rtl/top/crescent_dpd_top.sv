@@ -69,19 +69,27 @@ module crescent_dpd_top #(
   // The unit figures are copies of each unit's LATENCY, which the control
   // unit test compares with the units. The write pointer takes about four
   // core cycles to cross into the core, and a calibrated release point
-  // waits FILL_MIN and two more cycles after that. The half-band puts an
-  // input sample out seven input samples later.
+  // waits FILL_MIN and two more cycles after that. The 31-tap half-band
+  // puts an input sample out 7.5 input samples later.
+  //
+  // The sum holds at the initial release point, where the datapath output
+  // meets the DAC load phase at once. A release point calibrated to 3, 2
+  // or 1 waits 1, 2 or 3 cycles more for that phase, so over the link
+  // phases the latency spans four cycles. LATENCY gives the middle of that
+  // span, which lies 0.87 cycles after the sum in simulation.
   localparam logic [1:0] RELEASE_POINT_INIT = 2'd0;
 
   localparam int LINK_LATENCY     = 13;
   localparam int CROSSING         = 4;
   localparam int BUFFER_FILL      = FILL_MIN + 2;
   localparam int BUFFER_LATENCY   = 3;
-  localparam int HALFBAND_DELAY   = 7 * CYCLES_PER_INPUT;
+  localparam int HALFBAND_DELAY   = 15 * CYCLES_PER_INPUT / 2;
   localparam int DATAPATH_LATENCY = 74;
   localparam int OUTPUT_LATENCY   = 7;
+  localparam int LOAD_WAIT_MIDDLE = 1;
   localparam int TOTAL_LATENCY    = LINK_LATENCY + CROSSING + BUFFER_FILL + BUFFER_LATENCY
-                                    + HALFBAND_DELAY + DATAPATH_LATENCY + OUTPUT_LATENCY;
+                                    + HALFBAND_DELAY + DATAPATH_LATENCY + OUTPUT_LATENCY
+                                    + LOAD_WAIT_MIDDLE;
 
   // Grid phase of the datapath output, where the DAC word is loaded
   localparam logic [1:0] LOAD_PHASE = 2'((int'(RELEASE_POINT_INIT) + BUFFER_LATENCY + DATAPATH_LATENCY) % 4);
@@ -137,7 +145,7 @@ module crescent_dpd_top #(
   /* verilator lint_on SYNCASYNCNET */
   logic link_rst, bus_rst, board_rst;
   logic core_reset_request, link_reset_request, bus_reset_request;
-  logic supervisor_reset_request;
+  logic supervisor_reset_request, link_resetting;
   logic ref_active, mute, buffer_running, transmit_enabled;
   logic core_clock_lost;
   logic marker_rise, marker_early;
@@ -161,6 +169,7 @@ module crescent_dpd_top #(
     .link_rst                 (link_rst),
     .link_stop                (link_stop),
     .link_divider_reset       (link_divider_reset),
+    .link_resetting           (link_resetting),
     .clk_dacb                 (clk_dacb),
     .dacb_pll_locked          (dacb_pll_locked),
     .dacb_rst                 (dacb_rst),
@@ -294,6 +303,7 @@ module crescent_dpd_top #(
     .clk                (clk_core),
     .rst                (core_rst),
     .word_toggle_synced (word_toggle_synced),
+    .link_resetting     (link_resetting),
     .link_reset_request (supervisor_reset_request)
   );
 

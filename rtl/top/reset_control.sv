@@ -24,6 +24,7 @@ module reset_control #(
   output logic link_rst,
   output logic link_stop,
   output logic link_divider_reset,
+  output logic link_resetting,
 
   input  logic clk_dacb,
   input  logic dacb_pll_locked,
@@ -64,8 +65,8 @@ module reset_control #(
   // divider together with the gearboxes on that edge clock, and restarts
   // the edge clock. The core and DAC B sequences run on the reference,
   // which keeps running while their edge clocks are stopped, once LOCK is
-  // back. The link sequence runs on clk_core inside the link reset, because
-  // the supervisor expects words within 24 cycles of its end. The core
+  // back. The link sequence runs on clk_core inside the link reset, and the
+  // supervisor expects words within 24 cycles of its end. The core
   // divider must also come back in the phase that fixes the DAC A framing
   // against the reference, so its sequence repeats until the marker
   // sampler reports that phase.
@@ -96,6 +97,7 @@ module reset_control #(
   );
 
   assign link_reset_source = ~rst_n | link_reset_request | supervisor_reset_request;
+  assign link_resetting    = ~link_ready;
 
   divider_sync #(
     .SETTLE_CYCLES (4),

@@ -243,7 +243,6 @@ endtask
 // point as it would for a board type.
 localparam int  LATENCY_PHASES       = 16;
 localparam int  LATENCY_MEASURE_ROWS = 24;
-localparam real LATENCY_WINDOW       = 2.0;
 
 int    pin_latency_register = 0;
 int    pin_latency_count    = 0;
@@ -311,7 +310,7 @@ task automatic measure_pin_latency(input real phase_ns, input int resume_row, in
     if (latency > high) high = latency;
     pin_latency_count++;
     pin_latency_sum += latency;
-    if (latency > pin_latency_register + LATENCY_WINDOW || latency < pin_latency_register - LATENCY_WINDOW) begin
+    if (latency > pin_latency_register + LATENCY_SPREAD || latency < pin_latency_register - LATENCY_SPREAD) begin
       pin_latency_outside++;
       if (pin_latency_outside <= 4)
         fail($sformatf("phase %0.2f ns: x[%0d] latency %0.3f cycles, LATENCY reads %0d", phase_ns, m,
@@ -364,7 +363,11 @@ task automatic case_latency_pins;
                    phases + 1, offset_ns, pin_latency_arrivals));
   if (pin_latency_outside > 0)
     fail($sformatf("%0d of %0d latencies more than %0.1f cycles from LATENCY", pin_latency_outside,
-                   pin_latency_count, LATENCY_WINDOW));
+                   pin_latency_count, LATENCY_SPREAD));
+  if ((pin_latency_min + pin_latency_max) / 2.0 > pin_latency_register + 0.5
+      || (pin_latency_min + pin_latency_max) / 2.0 < pin_latency_register - 0.5)
+    fail($sformatf("middle of the measured latencies %0.3f cycles, LATENCY reads %0d",
+                   (pin_latency_min + pin_latency_max) / 2.0, pin_latency_register));
   expect_register(REG_LATENCY, 32'hFFFF, pin_latency_register, "LATENCY at the end");
 
   wait_row(link.last_row + 100);

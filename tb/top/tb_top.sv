@@ -29,6 +29,10 @@ module tb_top;
   localparam real CORE_NS     = 1000.0 / 122.88;
   localparam real SLOT_NS     = 1000.0 / 15.36;
   localparam real OUT_NS      = SLOT_NS / 2.0;
+
+  // The pin latency spans four cycles over the link phases, and LATENCY is
+  // its middle rounded to a whole cycle (specification Section 5.3)
+  localparam real LATENCY_SPREAD = 2.5;
   localparam int  MAX_OUT     = 65536;
   localparam int  TAINT_ROWS  = 17;
 
@@ -931,18 +935,19 @@ module tb_top;
     if (link.last_row >= 0 && link.row_nominal_ns[link.last_row] < until_ns)
       until_ns = link.row_nominal_ns[link.last_row];
 
-    // The signal latency adds the seven input samples of half-band delay
-    if (latency_set && latency_ref_ns + 7.0 * SLOT_NS > 2000.0)
+    // The odd output sample that carries an input sample leaves 7.5 input
+    // samples after the even one of the same row
+    if (latency_set && latency_ref_ns + 7.5 * SLOT_NS > 2000.0)
       fail($sformatf("latency %0.1f ns with the half-band delay, limit 2000 ns",
-                     latency_ref_ns + 7.0 * SLOT_NS));
-    // LATENCY counts from the end of the link word and adds the half-band delay
+                     latency_ref_ns + 7.5 * SLOT_NS));
+    // LATENCY is the middle of a four-cycle span over the link phases
     if (read_latency) begin
       read_word(REG_LATENCY, word);
       figure($sformatf("latency_register=%0d", word[15:0]));
-      if (latency_set && (word[15:0] > latency_ref_ns / CORE_NS + 7 * CYCLES_PER_INPUT + 1.0
-                          || word[15:0] < latency_ref_ns / CORE_NS + 7 * CYCLES_PER_INPUT - 1.0))
-        fail($sformatf("LATENCY reads %0d, measured %0.2f cycles plus %0d of half-band delay",
-                       word[15:0], latency_ref_ns / CORE_NS, 7 * CYCLES_PER_INPUT));
+      if (latency_set && (word[15:0] > latency_ref_ns / CORE_NS + 7.5 * CYCLES_PER_INPUT + LATENCY_SPREAD
+                          || word[15:0] < latency_ref_ns / CORE_NS + 7.5 * CYCLES_PER_INPUT - LATENCY_SPREAD))
+        fail($sformatf("LATENCY reads %0d, measured %0.2f cycles plus %0.0f of half-band delay",
+                       word[15:0], latency_ref_ns / CORE_NS, 7.5 * CYCLES_PER_INPUT));
     end
 
     if ($test$plusargs("dump_samples"))

@@ -95,6 +95,7 @@ module ooc_link (
     .clk                (clk_core),
     .rst                (core_rst),
     .word_toggle_synced (toggle_core[1]),
+    .link_resetting     (link_rst),
     .link_reset_request (link_reset_request)
   );
 
