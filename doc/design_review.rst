@@ -601,8 +601,8 @@ found by the release candidate's full run.
        input, so no cause logic of another unit reaches its registers. The
        mute rises one core cycle (8.1 ns) later, and the resume timer is one
        cycle shorter, so the mute ends on the same cycle as before.
-     - Top-level mute, relock and latency cases (latency unchanged at 171
-       cycles), ``tb/unit/output``, planted fault M097, the release run.
+     - Top-level mute, relock and latency cases (latency unchanged),
+       ``tb/unit/output``, planted fault M097, the release run.
    * - DR-46
      - A core-channel write in the first bus cycle after a core reset was
        checked against the synchronized core reset flag as it was taken,

@@ -437,8 +437,8 @@ edge clock on the events that the table below gives, with two cycles of its
 sequence clock per step, and holds the domains of the divided clock in
 reset until the sequence has finished. The core and DAC B sequences start
 when LOCK returns. The link sequence starts with the link reset and ends
-inside it, because the link supervisor expects words within 24 core cycles
-of the end of its reset.
+inside it. The link supervisor counts no quiet cycle while the sequence
+runs, and it expects words within 24 core cycles of its end.
 
 =================  ===============  ===================================  ======================================
 Edge clock         Sequence clock   Started by                           Phase check
@@ -714,9 +714,12 @@ only when the calibrated arrival lies away from a core clock edge.
 ------------------
 
 The latency from baseband pins to DAC pins is fixed in core cycles once the
-release point is fixed. The stages of the RTL are given below, each from the
-LATENCY figure of its unit. The LATENCY register reads their sum, and it is
-the same on all eight antennas.
+release point is fixed. It runs from the end of the last bit of row m's
+frame-lane word at bb_frame_p to the first bit at the DAC pins of the word
+that carries x[m], which is z[2(m + 7) + 1] (Section 8). The stages of the
+RTL are given below, each from the LATENCY figure of its unit, at the
+initial release point R = 0, where the datapath output meets the DAC load
+phase at once. The latency is the same on all eight antennas.
 
 ==============================================  ============
 Stage                                           Core cycles
@@ -725,17 +728,24 @@ Link input, gearbox, word alignment, CRC        13
 Pointer crossing into clk_core                  4
 Elastic buffer fill at the calibrated point     14
 Elastic buffer read                             3
-Half-band group delay (7 input samples)         56
+Half-band group delay (7.5 input samples)       60
 Half-band pipeline                              14
 Neighbour bus                                   2
 Coupling combiner                               14
 Predistorter                                    44
 Mute, lane packing, gearbox, output             7
-Total                                           171
+Sum                                             175
 ==============================================  ============
 
-The total is 171 cycles (1.39 us), against the specification's limit of
-2 us. The link stage is counted from the last bit of the frame-lane word,
+A release point calibrated to 3, 2 or 1 makes the datapath output wait 1,
+2 or 3 cycles more for the load phase. Because the host calibrates R to
+the link arrival, boards whose links arrive at different phases take
+latencies that span four cycles, each board keeping its own after every
+reset and relock. In the top-level testbench the span is 173.87 to 177.87
+cycles. LATENCY reads 176, the middle of the span rounded to a whole cycle,
+and the latency of a board lies from 2.13 cycles below it to 1.87 cycles
+above it. The largest latency is 1.45 us, against the specification's limit
+of 2 us. The link stage is counted from the last bit of the frame-lane word,
 and the output stage to the first bit at the DAC pins, half a cycle later in
 the gearbox. The plan's budget was 150 to 158 cycles. The predistorter takes
 20 cycles more than planned because the integer square root takes 16 cycles
