@@ -29,6 +29,10 @@ module tb_top;
   localparam real CORE_NS     = 1000.0 / 122.88;
   localparam real SLOT_NS     = 1000.0 / 15.36;
   localparam real OUT_NS      = SLOT_NS / 2.0;
+
+  // The pin latency spans four cycles over the link phases, and LATENCY is
+  // its middle rounded to a whole cycle (specification Section 5.3)
+  localparam real LATENCY_SPREAD = 2.5;
   localparam int  MAX_OUT     = 65536;
   localparam int  TAINT_ROWS  = 17;
 
@@ -357,6 +361,26 @@ module tb_top;
     return latency_ref_ns + latency_shift(row);
   endfunction
 
+  // A case that writes a new release point before a relock cannot tell in
+  // which output slot the samples will leave. The first sample from the
+  // given row on sets the shift, which must be whole output samples, and
+  // every later sample is held to it.
+  int     shift_follow_row = -1;
+
+  function automatic void follow_shift(input int row, input real latency);
+    int  samples;
+    real shift;
+    if (negative == "whole_samples") latency += 1.0;
+    samples = int'($floor((latency - latency_ref_ns) / OUT_NS + 0.5));
+    shift   = samples * OUT_NS;
+    if (latency - latency_ref_ns - shift > 0.5 || latency - latency_ref_ns - shift < -0.5)
+      fail($sformatf("row %0d latency %0.2f ns, not a whole number of output samples from %0.2f ns", row,
+                     latency, latency_ref_ns));
+    shift_from_row.push_back(shift_follow_row);
+    shift_by_ns.push_back(shift);
+    shift_follow_row = -1;
+  endfunction
+
   function automatic real row_output_ns(input int j);
     int row = release_row + j / 2;
     return link.row_nominal_ns[row] + expected_latency_ns(row) + (j % 2) * OUT_NS;
@@ -575,6 +599,8 @@ module tb_top;
     latency = at_ns - link.row_nominal_ns[row] - (j % 2) * OUT_NS;
     if (negative == "latency" && row == 400) latency += 1.0;
     if (negative == "skew" && dac == 1) at_ns += 2.0;
+    if (latency_set && shift_follow_row >= 0 && row >= shift_follow_row)
+      follow_shift(row, latency);
     if (!latency_set) begin
       latency_ref_ns = latency;
       latency_set    = 1'b1;
@@ -909,18 +935,19 @@ module tb_top;
     if (link.last_row >= 0 && link.row_nominal_ns[link.last_row] < until_ns)
       until_ns = link.row_nominal_ns[link.last_row];
 
-    // The signal latency adds the seven input samples of half-band delay
-    if (latency_set && latency_ref_ns + 7.0 * SLOT_NS > 2000.0)
+    // The odd output sample that carries an input sample leaves 7.5 input
+    // samples after the even one of the same row
+    if (latency_set && latency_ref_ns + 7.5 * SLOT_NS > 2000.0)
       fail($sformatf("latency %0.1f ns with the half-band delay, limit 2000 ns",
-                     latency_ref_ns + 7.0 * SLOT_NS));
-    // LATENCY counts from the end of the link word and adds the half-band delay
+                     latency_ref_ns + 7.5 * SLOT_NS));
+    // LATENCY is the middle of a four-cycle span over the link phases
     if (read_latency) begin
       read_word(REG_LATENCY, word);
       figure($sformatf("latency_register=%0d", word[15:0]));
-      if (latency_set && (word[15:0] > latency_ref_ns / CORE_NS + 7 * CYCLES_PER_INPUT + 1.0
-                          || word[15:0] < latency_ref_ns / CORE_NS + 7 * CYCLES_PER_INPUT - 1.0))
-        fail($sformatf("LATENCY reads %0d, measured %0.2f cycles plus %0d of half-band delay",
-                       word[15:0], latency_ref_ns / CORE_NS, 7 * CYCLES_PER_INPUT));
+      if (latency_set && (word[15:0] > latency_ref_ns / CORE_NS + 7.5 * CYCLES_PER_INPUT + LATENCY_SPREAD
+                          || word[15:0] < latency_ref_ns / CORE_NS + 7.5 * CYCLES_PER_INPUT - LATENCY_SPREAD))
+        fail($sformatf("LATENCY reads %0d, measured %0.2f cycles plus %0.0f of half-band delay",
+                       word[15:0], latency_ref_ns / CORE_NS, 7.5 * CYCLES_PER_INPUT));
     end
 
     if ($test$plusargs("dump_samples"))
