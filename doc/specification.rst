@@ -245,11 +245,11 @@ the write ports of distributed RAM, the data, address, enable and reset
 inputs of the EBR and multipliers and the fabric side of the I/O cells.
 This arrival is counted from the launching clock edge and contains the
 launching cell's minimum clock-to-output, the minimum delay of any logic on
-the way and the routed delay of the last net. nextpnr's minimum figures of
-speed grade 8 are taken as the minimum corner, with no further derate, for
-the arrival and the hold time alike. The margin is formed as
+the way and the routed delay of the last net. The fast corner is taken as
+half of nextpnr's minimum figures of speed grade 8 for the arrival, while the
+hold time of each pin keeps its speed-8 figure. The margin is formed as
 
-   margin = minimum arrival + edge offset - hold time - skew
+   margin = 0.5 x minimum arrival + edge offset - hold time - skew
 
 and a seed fails on any margin below zero. nextpnr counts no delay on the
 global network, so the skew of Section 14 stands for the difference between
@@ -1698,9 +1698,10 @@ QSPI board and pads                      traces 0 to 1 ns each way and matched w
                                          6.0 ns
 Board reset                              rst_n from a supervisor with clean edges, low for at
                                          least 1 us
-Minimum corner (hold, Section 3.3)       nextpnr's minimum figures of speed grade 8, for cell
-                                         and routing delays and hold times, with no derate
-Clock skew on one clock (hold)           at most 0.30 ns between any two register clock pins of
+Fast corner (hold, Section 3.3)          half of nextpnr's minimum figures of speed grade 8 for
+                                         cell and routing delays (derate 0.5), hold times not
+                                         derated, not checked against the data sheet
+Clock skew on one clock (hold)           at most 0.45 ns between any two register clock pins of
                                          one primary clock, not checked against the data sheet
 Hold times (hold)                        nextpnr's speed-8 data per input pin, the largest over
                                          the cell's modes, for example slice D and M 0.232 ns, CE

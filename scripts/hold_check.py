@@ -19,7 +19,9 @@ from pathlib import Path
 # Assumed figures (specification Section 14)
 # ===========================================================================
 
-GLOBAL_SKEW_NS = 0.30
+# The fast corner is taken as half of nextpnr's speed-8 minimum delays
+FAST_CORNER_DERATE = 0.5
+GLOBAL_SKEW_NS     = 0.45
 
 # Hold time of each register input in nextpnr's speed-8 data, the largest
 # over the cell's modes. The IOLOGIC figures are the database's, because
@@ -326,7 +328,8 @@ def check(report, cells, periods, marker):
                 continue
             if launch[1] not in periods:
                 raise Evidence(f"no period for {launch[1]} in the fmax table")
-            margin = earliest + edge_offset(launch, capture, periods) - hold - GLOBAL_SKEW_NS
+            margin = (FAST_CORNER_DERATE * earliest + edge_offset(launch, capture, periods)
+                      - hold - GLOBAL_SKEW_NS)
             rows.setdefault(key, Row(launch, capture, "same clock"))
             rows[key].add(margin, earliest, name)
 
@@ -390,7 +393,7 @@ def main():
         print("hold_check: FAIL")
         return 1
 
-    print(f"nextpnr min delays, skew {GLOBAL_SKEW_NS:.2f} ns on one clock")
+    print(f"nextpnr min delays derated by {FAST_CORNER_DERATE}, skew {GLOBAL_SKEW_NS:.2f} ns on one clock")
     print(f"{'launch':20s} {'capture':20s} {'endpoints':>9s} {'below 0':>7s} {'arrival':>8s} "
           f"{'margin':>7s}  {'relation':52s} endpoint")
     failures = 0

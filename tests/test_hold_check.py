@@ -59,10 +59,10 @@ def test_pass():
 
 
 def test_margin_figures():
-    # 1.741 - 0.232 - 0.30
+    # 0.5 x 1.741 - 0.232 - 0.45
     code, output = run_check()
     assert code == 0, output
-    assert "   1.741   1.209  same clock" in output
+    assert "   1.741   0.189  same clock" in output
     assert "marker window, seed summary" in output
 
 
@@ -72,17 +72,17 @@ def test_endpoint_below_requirement(tmp_path):
     code, output = run_check(edited_report(tmp_path, shorten))
     assert code == 1, output
     assert "below zero: 1" in output
-    assert "  -0.082  same clock" in output
+    assert "  -0.457  same clock" in output
     assert "hold_check: FAIL" in output
 
 
 def test_falling_launch_gets_half_period(tmp_path):
-    # 0.45 + 4.069 - 0.232 - 0.30 with the launch on the falling edge
+    # 0.5 x 0.45 + 4.069 - 0.232 - 0.45 with the launch on the falling edge
     def shorten(report):
         endpoint(report, "u_tx_output.lanes.core_sampler.fall_sync_TRELLIS_FF_Q")[1]["delay"] = [0.45, 0.516]
     code, output = run_check(edited_report(tmp_path, shorten))
     assert code == 0, output
-    assert "   0.450   3.987  same clock" in output
+    assert "   0.450   3.612  same clock" in output
 
 
 def test_crossing_has_no_verdict(tmp_path):
