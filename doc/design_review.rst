@@ -29,7 +29,9 @@ DR-41 was found by a failing top-level case. DR-42 to DR-47 were found by
 reading the release state against the sign-off, each shown failing by the
 check, case or run named in its row before the fix. DR-48 was found by the
 random synchronizer model on the release candidate and is open. DR-49 was
-found by the release candidate's full run.
+found by the release candidate's full run. DR-50 to DR-52 were found by
+reading the release against the interface and the sign-off, DR-50 and
+DR-51 each shown failing by a top-level case written before the fix.
 
 .. list-table::
    :header-rows: 1
@@ -657,6 +659,45 @@ found by the release candidate's full run.
        routed delays of run 16).
      - Full run 17 (``runs/full/run17.rst``), combiner unit testbench, the
        swap cases of the top-level testbench.
+   * - DR-50
+     - After a mark fault or a CRC error that the host has cleared from
+       FAULTS, a LINK_RESET sets FAULTS bit 2 or bit 0 again with no bad word
+       sent. The link framer cleared its CRC and mark toggles in the link
+       reset, and the core port and the mute stage took the cleared toggle
+       for a new event after every odd number of them.
+     - medium
+     - The framer's word, CRC and mark toggles have no reset, as Section 4.2
+       of the specification gives for the source of a handshake. The link
+       supervisor then saw no word toggle through the link divider sequence
+       and reset the link twice more after every LINK_RESET, so it now holds
+       its quiet count until the sequence ends.
+     - Top-level cases ``link_reset_faults`` and ``reset_access_link``,
+       full run 18 (``runs/full/run18.rst``).
+   * - DR-51
+     - LATENCY read 171 core cycles, while a sample took 173.9 to 177.9
+       cycles from the end of its frame-lane word at bb_frame_p to the first
+       bit of its DAC word at DAC A's pins over the link phases. The budget
+       counted the half-band delay as 7 input samples, where the odd output
+       sample that carries x[n] leaves 7.5 input samples later, and left out
+       the wait for the DAC load phase at a calibrated release point.
+     - low
+     - LATENCY reads 176, the middle of the four-cycle span, and
+       specification Section 5.3 gives the span. The 2 us limit is met at
+       1.45 us.
+     - Top-level case ``latency_pins``, the LATENCY check at the end of
+       every case, ``runs/latency/record.rst``.
+   * - DR-52
+     - The hold check first fixed 0.45 ns of skew on one clock and a
+       fast-corner derate of 0.5, failed every seed of full run 14 at those
+       figures, and was then run at 0.30 ns without a derate, a target eased
+       after it failed.
+     - high
+     - The check is back at 0.45 ns and 0.5, with the hold time of each
+       pin from the speed-8 data. No fix of the design was made: 25,000 of
+       108,371 same-clock register inputs of every seed are below zero, by
+       up to 0.43 ns, and hold is listed as not met.
+     - Full runs 17 and 18 judged again (``runs/hold/record.rst``,
+       Section 6.4).
 
 2. Contradiction in the requirements
 ====================================

@@ -356,3 +356,7 @@ was run by hand on the merged data with the target's own command
 (``python3 scripts/coverage_report.py build/coverage/merged.dat``). The same
 run on the release candidate d6c77b3 passed all 83 cases and gave 97.55 %
 of 3,311 lines.
+
+``make coverage`` on a clean checkout of the release commit ac02243 (release
+1.0.1) passed all 85 top-level cases instrumented and covers 3,236 of 3,317
+instrumented RTL lines (97.56 %), with 1,492 of 1,530 branch arms (97.5 %).

@@ -483,6 +483,56 @@ margins of its window with the clock insertion that nextpnr does not count
 (specification Section 5.1), so the hold check lists the samplers without
 a verdict.
 
+6.4 Back at the first figures
+-----------------------------
+
+The skew of 0.45 ns and the derate of 0.5 were fixed before the first run,
+and the second version lowered them after that run failed, so they are
+restored. The fourth version (commit ca0d34f) forms
+
+   margin = 0.5 x minimum arrival + edge offset - hold time - 0.45 ns
+
+with the hold time of each pin as in the third version. The tests of the
+check were moved to the new figures, and an arrival of 0.45 ns now fails at
+-0.457 ns.
+
+The release commit b82b0b7 was placed and routed again on seeds 1 to 4
+with ``make release`` on a clean clone, which gave the clock figures of
+run 17 to the last digit, and the fourth version was run on the results.
+Full run 18 (release commit ac02243) was judged by it in the flow. The
+smallest same-clock margin in ns of each seed, with the count of inputs
+below zero of the 108,371 (b82b0b7) and 108,358 (ac02243) judged, is given
+below.
+
+=======  ==================  ==================
+Seed     b82b0b7 (run 17)    ac02243 (run 18)
+=======  ==================  ==================
+1        -0.421 (25,178)     -0.388 (24,682)
+2        -0.427 (25,021)     -0.392 (25,286)
+3        -0.427 (25,353)     -0.421 (24,697)
+4        -0.421 (25,416)     -0.419 (24,774)
+=======  ==================  ==================
+
+On seed 1 of b82b0b7 the inputs below zero are 14,660 slice M inputs, 5,854
+slice DI inputs, 2,576 clock enables, 38 local resets, 1,828 distributed
+RAM write ports, 186 EBR inputs and 36 multiplier inputs. Half of them need less than
+0.23 ns more minimum arrival, and the largest need is 0.84 ns. A flip-flop
+reached from a flip-flop through one short route arrives in 0.639 ns, 0.328
+ns of it the clock-to-output, and needs 1.364 ns, so a connection between
+registers fails unless its route or logic is long. Only
+table write enables (EBR WEB, 0.323 ns of hold) are worse.
+
+Two fixes were weighed and not made. The data sheet's clock skew and
+fast-corner figures would replace the assumed ones with their source, but
+the table was not found (Section 3.3 of the specification). Delay in the
+flow would take a LUT on each failing input at least, and a LUT's minimum
+delay in the speed-8 data is 0.153 ns before the derate, so each input would
+need one to four. That is at least 25,000 LUTs more on a device
+with 83,640, of which the tile uses 48,144, and nextpnr-ecp5 has no step
+that keeps such a delay against the router's choice of the shortest wire.
+Hold is therefore not met at the figures of the specification, and the
+README lists it.
+
 7. Not checked
 ==============
 
@@ -497,9 +547,9 @@ checks above.
   budgets of specification Section 13.
 * Crossings between unrelated clocks, which rest on their synchronizers
   (specification Section 3.2), and the assertion of asynchronous resets.
-* The assumed figures themselves. Both skews, nextpnr's speed-8 minimum
-  figures as the minimum corner and the hold time of each input pin are
-  not taken from the data sheet.
+* The assumed figures themselves. The skew, the derate of nextpnr's
+  speed-8 minimum figures and the hold time of each input pin are not
+  taken from the data sheet.
 * That every crossing endpoint is a synchronizer first stage or a
   quasi-static register. The check lists them and does not match them.
 * Clocks made in fabric logic, whose delay nextpnr counts with the wrong

@@ -290,3 +290,8 @@ d6c77b3 the smoke test did not build, because the first-access and
 re-phase cases reach RTL paths that the netlist shell had no stand-in for.
 The shell gained stand-ins for them, which the seven netlist cases do not
 use.
+
+On a clean checkout of the release commit ac02243 (87,978 cell instances)
+the smoke test built in 754 s and its seven cases passed with the same
+figures and LATENCY reading 176, and the four-state run passed in 300 s
+with the figures above.

@@ -374,6 +374,12 @@ same RTL and seed they take both arrivals (0/2/14/0). An arrival one cycle
 late came in about one relock in eight here, so eight relocks missed it
 about one time in three, and sixteen still miss it about one time in eight.
 
+On the release commit ac02243 the target passed 78 of 85 cases in 712 s at
+three jobs, while the other release targets shared the machine. The same
+seven capture cases fail on DR-48 (e of 152 and 153), and
+``arrival_uncertain`` passes. The two new cases, ``link_reset_faults`` and
+``latency_pins``, pass under the model.
+
 5. Other checks
 ===============
 

@@ -28,9 +28,10 @@ capture back over the QSPI pins through the readback window. The trainer
 whose transmit runs a pass and whose observe returns the aligned captures
 in place of the PA model.
 
-The run was repeated on a clean checkout of the release commit b82b0b7,
-where it took 807 s. Its figures are the same as those of 9d0e4e9 for every
-antenna and iteration, and its ``results.json`` replaces the earlier one.
+The run was repeated on clean checkouts of the release commits b82b0b7
+(807 s) and ac02243 (676 s). Their figures are the same as those of 9d0e4e9
+for every antenna and iteration, and the ``results.json`` of ac02243
+replaces the earlier one.
 
 A first run at commit 31183e8 wrote the configuration at the write port of
 the register bus, one word per bus cycle, and kept the link running through
