@@ -585,8 +585,9 @@ DR-51 each shown failing by a top-level case written before the fix.
      - medium
      - ``scripts/hold_check.py``, run by ``flow/pnr.sh`` on every seed,
        judges every same-clock register input against the hold time of its
-       pin in the speed-8 data and an assumed 0.30 ns of skew on one clock
-       (Sections 3.3 and 14), and fails a seed below zero. Crossings are
+       pin in the speed-8 data, an assumed skew on one clock and a
+       fast-corner derate (Sections 3.3 and 14, DR-52), and fails a seed
+       below zero. Crossings are
        listed and rest on their synchronizers. A first version with a 0.5
        fast-corner derate and the largest hold time of each cell class
        failed every seed of run 14 (``runs/hold/record.rst``, Section 6).

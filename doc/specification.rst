@@ -645,9 +645,9 @@ whose margin is below 0.30 ns on either side, or whose report lacks a flop,
 a clock delay or the phase line. If the insertion delay spreads by more than
 about 1.5 ns in all, no CLKOS setting leaves 0.30 ns on clk_dacb.
 
-The release run (full run 17, commit b82b0b7) placed the samplers on the
-same tiles on all four seeds, and the seed summary gives the same routed
-delays and margins on every seed, listed below.
+The release runs (full runs 17 and 18, commits b82b0b7 and ac02243) placed
+the samplers on the same tiles on all four seeds, and the seed summary
+gives the same routed delays and margins on every seed, listed below.
 
 =========  ========  ============  ===========  ========  ============  ===========
 Sampler    Clock     Marker route  Clock route  Window    Setup margin  Hold margin
@@ -1897,23 +1897,23 @@ columns 12 to 33, DAC B at columns 92 to 105). Much of the link receiver's
 framer and the elastic buffer's output registers sit near the bottom centre
 of the die (columns 40 to 76, rows 77 to 93), away from the baseband pins
 in rows 11 to 44 of the left edge, and clk_link still meets its target on
-all seeds. The clocks that the release run (full run 17, commit b82b0b7)
+all seeds. The clocks that the release run (full run 18, commit ac02243)
 reached are given below in MHz, for seed 1 and over the four seeds, which
 keep the antenna blocks on the rows of run 14.
 
 ===========  ========  ========  =================
 Clock        Target    Seed 1    Seeds 1 to 4
 ===========  ========  ========  =================
-clk_core     122.88    133.12    133.12 to 145.73
-clk_bus      125.00    134.97    134.97 to 148.65
-clk_link     122.88    178.44    166.28 to 178.44
-clk_dacb     122.88    142.41    134.10 to 142.41
-clk_obs      61.44     224.47    211.82 to 225.48
+clk_core     122.88    133.14    125.34 to 137.70
+clk_bus      125.00    134.26    125.98 to 142.23
+clk_link     122.88    166.61    162.05 to 166.61
+clk_dacb     122.88    141.54    137.82 to 143.20
+clk_obs      61.44     216.31    215.19 to 227.48
 ===========  ========  ========  =================
 
-Seed 1 routed in 912 s, and every seed passes the hold check, holds every
-crossing within its bound and keeps the marker samplers' margins of
-Section 5.1.
+Seed 1 finished router1 in 906 s. Every seed holds every crossing within
+its bound and keeps the marker samplers' margins of Section 5.1, and every
+seed fails the hold check of Section 3.3.
 
 16.6 Fourth neighbour
 ---------------------

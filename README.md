@@ -60,7 +60,7 @@ Other targets, run outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make release` | synthesis, utilisation per unit against the estimates, four seeds of placement and routing side by side, each judged by `scripts/timing_check.py` (setup of every clock) and `scripts/hold_check.py` (hold against the assumed skew), packing, placement picture, seed summary (clocks, hold, every crossing by register name, the marker window) |
+| `make release` | synthesis, utilisation per unit against the estimates, four seeds of placement and routing side by side, each judged by `scripts/timing_check.py` (setup of every clock) and `scripts/hold_check.py` (hold against the assumed skew and fast-corner derate), packing, placement picture, seed summary (clocks, hold, every crossing by register name, the marker window) |
 | `make coverage` | the top-level testbench instrumented for line coverage, and the coverage report against 90 % with the branch arms beside it |
 | `make tb-sync` | every top-level case with the random synchronizer model at `SYNC_WINDOW_NS` (2.0 ns) and `SYNC_SEED` (1) (`runs/sync/record.rst`) |
 | `make ooc-all` | every unit placed and routed alone against a third above its clock (`runs/ooc/release.rst`) |
@@ -73,44 +73,48 @@ Other targets, run outside CI:
 | `make long-run` | one top-level capture at full rate over `LONG_US` of simulated time (default 50,000 us, about 105 minutes on an idle core; the release run used 25,000 us), every DAC sample checked against the model and every record in the SDRAM, summary in the build folder (`runs/capture/long_run.rst`) |
 | `make mutants-all` | every row of the planted-fault table, the reset-control rows against their top-level cases included, four at a time |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0.0 (`VERSION`) is commit b82b0b7. Every figure of the status
+Release 1.0.1 (`VERSION`) is commit ac02243. Every figure of the status
 table below comes from a clean checkout of that commit with an empty
 `build/`, made with the target named in each row on the 15-core build
-machine, where the release targets ran side by side. Later commits add the
-run records, this README and the design review entries of the release, and
-give `arrival_uncertain` sixteen relocks (known issue 7). They change no
-RTL, constraint or flow file.
+machine, where the release targets ran side by side, unless the row names
+another commit. Later commits add the run records, this README and the
+design review entries of the release, and change no RTL, constraint or
+flow file.
 
-At the release every clock is met on all four seeds with the hold check
-and every crossing and marker check included, and the bitstream packs.
+At the release every clock is met on all four seeds with every crossing
+and marker check included, and the bitstream packs. Hold is not met at the
+specification's figures: with the fast corner at half of nextpnr's minimum
+delays and 0.45 ns of skew on one clock, about 25,000 of the 108,358
+same-clock register inputs of every seed are below zero, by up to 0.42 ns,
+so `make release` ends with a failure after packing seed 1 (known issue 1).
 Every port has its pin and I/O standard, every crossing is listed,
 synchronized and bounded in the routed delays, every external interface
 has a timing budget with its assumed figures marked, the testbench covers
 97.6 % of the RTL lines, the netlist smoke test and the four-state run
-pass, and the full-length and long captures show the stated
-rates. Open at the release, each with its cause in the known issues: the
-fourth neighbour (the later change) is not built, the phase tag can pair
-one sample apart between captures where the ADC clock edge meets the marker
-(DR-48), one top-level case failed at the release commit on its random
-draws, the hold check and the marker window rest on assumed clock figures,
-DAC B's lanes leave 0.66 to 0.99 ns after DAC A's at the pins, and the
-transmit datapath and its table ports miss a third above their clocks when
-placed alone, though the complete tile meets them with room.
+pass, and the full-length and long captures show the stated rates. Open at
+the release, each with its cause in the known issues: hold, the fourth
+neighbour (the later change) is not built, the phase tag can pair one
+sample apart between captures where the ADC clock edge meets the marker
+(DR-48), the hold check and the marker window rest on assumed clock
+figures, DAC B's lanes leave 0.66 to 0.99 ns after DAC A's at the pins,
+and the transmit datapath and its table ports miss a third above their
+clocks when placed alone, though the complete tile meets them.
 
 The bitstream is rebuilt from a clean checkout as follows.
 
 ```
 git clone <repository> crescent-dpd
 cd crescent-dpd
-git checkout b82b0b7
+git checkout ac02243
 make release
 ```
 
 `make release` synthesizes the design, places and routes seeds 1 to 4 side
-by side (about 15 minutes of routing each in run 17), judges every seed and
-packs seed 1 into `build/pnr/seed1/crescent_dpd_top.bit`. The tools of the
+by side (13 to 28 minutes of routing each in run 18), packs seed 1 into
+`build/pnr/seed1/crescent_dpd_top.bit` and judges every seed, which fails on
+hold as known issue 1 gives. The tools of the
 release run are given below.
 
 | Tool | Version |
@@ -125,67 +129,70 @@ release run are given below.
 
 ## Status
 
-The figures below come from commit b82b0b7, release 1.0, unless a row names
-another run.
+The figures below come from commit ac02243, release 1.0.1, unless a row
+names another commit.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| Bit-exact model against double precision | every antenna within 0.008 dB ACPR and 0.0002 points EVM (target 0.5 dB, 0.2 points); dual-input worst ACPR -46.7 dB, EVM 1.83 %, against -40.0 dB and 5.24 % single-input | `make accuracy`, `runs/accuracy/record.rst` |
-| Training loop on the simulated tile | all eight antennas trained from the tile's own captures read over QSPI at 20 MHz: ACPR from -34.31 to -39.89 dB before to -45.38 to -53.04 dB after, EVM from 4.26 to 6.66 % to 0.92 to 1.88 %, NMSE from -20.0 to -24.6 dB to -33.8 to -40.2 dB; every DAC sample of every run equal to the bit-exact model; 807 s | `make training-loop`, `runs/training/record.rst` |
+| Bit-exact model against double precision | every antenna within 0.008 dB ACPR and 0.0002 points EVM (target 0.5 dB, 0.2 points); dual-input worst ACPR -46.7 dB, EVM 1.83 %, against -40.0 dB and 5.24 % single-input; commit b82b0b7, the model is unchanged since | `make accuracy`, `runs/accuracy/record.rst` |
+| Training loop on the simulated tile | all eight antennas trained from the tile's own captures read over QSPI at 20 MHz: ACPR from -34.31 to -39.89 dB before to -45.38 to -53.04 dB after, EVM from 4.26 to 6.66 % to 0.92 to 1.88 %, NMSE from -20.0 to -24.6 dB to -33.8 to -40.2 dB; every DAC sample of every run equal to the bit-exact model; 676 s | `make training-loop`, `runs/training/record.rst` |
 | Table-update protocol | both Murphi models pass: 7,234,304 states (message model) and 43,860 states (pipeline model); 20 planted protocol faults caught | `make model`, `make model-mutants`, Table Update Section 11.7 |
 | Model and script tests | 217 model tests and 148 script tests pass | `make model-test`, `make script-test` |
 | Pin file | 177 of 205 balls, every top-level port located with its I/O standard and clock plan frequency; the check fails on 8 broken LPFs | `make lpf-check` |
 | Unit testbenches | 16 of 16 pass, six of them written from the specification alone (among them the SDRAM word port, the capture units driven from the registers and the power monitors and PA protection) | `make unit` |
-| Top-level testbench | 82 of 83 cases pass, every DAC sample of all eight antennas bit-exact against the model; `arrival_uncertain` failed (known issue 7) | `make coverage` (the 83 cases instrumented), `make test` |
-| Latency | 171 core cycles (1.39 us, limit 2 us), 115.54 core cycles at the DAC pins, equal on all eight antennas to 0.002 ns and the same in every case (resets of each domain, 100 relocks with 10 core resets, swaps, both divider phases of the core, link and DAC B, clock stops) | `make coverage` |
+| Top-level testbench | 85 of 85 cases pass, every DAC sample of all eight antennas bit-exact against the model | `make coverage` (the 85 cases instrumented), `make test` |
+| Latency | LATENCY reads 176 core cycles, the middle of a span of 173.87 to 177.87 cycles (1.415 to 1.447 us, limit 2 us) from a frame-lane word at bb_frame_p to the DAC word at DAC A's pins that carries its sample, over the link phases with the release point calibrated; 174.04 to 177.79 cycles at the 17 phases of `latency_pins`; equal on all eight antennas to 0.002 ns and the same in every case (resets of each domain, 100 relocks with 10 core resets, swaps, both divider phases of the core, link and DAC B, clock stops) | case `latency_pins`, `make coverage`, `runs/latency/pin_latency.rst` |
 | Mute time | 177 ns after a CRC error, 94 ns after a link loss, 113 ns after a lock loss, 306 ns after a stop of clk_core with the PLL locked (limit 1 us, specification 400 ns for link faults) | cases `dr5_mute_time` and `core_clock_stop` |
 | PA protection | alarm to pa_en low 158.7 ns and to zero at the DAC pins 244 ns, over-power to zero 67.5 ns after the threshold is crossed, 118.0 ns in the first window after a re-phase of the output grid (limit 400 ns); the other seven antennas bit-exact and at unchanged latency | cases `protection_alarm`, `protection_overpower`, `protection_overpower_rephase` |
+| FAULTS after a link reset | a LINK_RESET after a cleared mark fault, after a cleared CRC error and with no fault sets neither bit 0 nor bit 2 | case `link_reset_faults`, `runs/link/link_reset.rst` |
 | First access after each reset | a register write and a read placed in the first cycle after the core, link, observation, SDRAM controller and bus resets, in mid-traffic, each served as `doc/interface.rst` gives | cases `reset_access_*` |
 | Capture | a capture of every antenna with the reference bit-exact against the DAC samples and the observation against the ADC stimulus; the pairing offset the same in every capture of the normal run, after observation, core, bus and SDRAM resets and with clk_obs half a core cycle later; pre-trigger counts 0 and 8,128 with a refresh pending at the trigger; every trigger source; an overflow flagged in FAULTS bit 12 | cases `capture_*` |
-| Full-length capture | 3,355,440 records (109.2 ms) stored and checked at unit level, none lost, 8,388,608 words, 98.46 % write efficiency (specification 70 %), refresh gaps 12.448 to 12.600 us, no SDRAM model violation | `make capture-full`, `runs/capture/full_length.rst` |
+| Full-length capture | 3,355,440 records (109.2 ms) stored and checked at unit level, none lost, 8,388,608 words, 98.46 % write efficiency (specification 70 %), refresh gaps 12.448 to 12.600 us, no SDRAM model violation; commit b82b0b7, the capture units are unchanged since | `make capture-full`, `runs/capture/full_length.rst` |
 | Long capture at the top level | 25 ms of simulated time with all eight lanes at 491.52 Mb/s and a capture of antenna 5: 768,000 records stored and checked at 307.201 MB/s at the SDRAM pins (specification 307.2 MB/s), 98.47 % write efficiency, no SDRAM model violation, no lost or wrong record, 28 records read back over QSPI, 738,098 DAC samples bit-exact; 2,994 s at 8.42 us per second; the unit-level full-length capture stands for the rest of the 110 ms | `make long-run LONG_US=25000`, `runs/capture/long_run.rst` |
 | Four-state run (Icarus, netlist of the complete tile) | no driven control or data output is X or Z in 12,800 samples from the DAC reset release (2.71 us) to 15.51 us, SDRAM pins at their reset levels; the check reports an X planted on a PA alarm input | `make xcheck`, `runs/netlist/record.rst` |
-| Netlist smoke test (complete tile) | 7 top-level cases on the synthesized netlist, every DAC sample of all eight antennas bit-exact, latency 115.54 core cycles at the pins as on the RTL | `make netlist-smoke`, `runs/netlist/record.rst` |
-| Line coverage of the RTL | 97.55 % of the RTL lines (3,231 of 3,312), 83 cases instrumented (target 90 %); 1,486 of 1,524 branch arms (97.5 %, no target) | `make coverage`, `runs/coverage/record.rst` |
+| Netlist smoke test (complete tile) | 7 top-level cases on the synthesized netlist, every DAC sample of all eight antennas bit-exact, 115.54 core cycles from each row's frame word to its first sample at the pins as on the RTL | `make netlist-smoke`, `runs/netlist/record.rst` |
+| Line coverage of the RTL | 97.56 % of the RTL lines (3,236 of 3,317), 85 cases instrumented (target 90 %); 1,492 of 1,530 branch arms (97.5 %, no target) | `make coverage`, `runs/coverage/record.rst` |
 | Units alone at a third above their clock | every unit from the release commit, seed 1, against 164 MHz (clk_core, clk_link, clk_dacb) or 167 MHz (clk_bus): predistorter 206.48 MHz, half-band 219.49 MHz, combiner 266.81 MHz, link 193.54 MHz (clk_link) and 182.68 MHz (clk_core), DAC transmitters 277.09 MHz (clk_core) and 226.19 MHz (clk_dacb), mute control 302.30 MHz, core port 245.16 MHz, register bus 232.23 MHz, correction file 187.93 MHz, table loader 280.35 MHz; capture core 185.53 MHz (clk_core), capture buffer 270.49 and 251.76 MHz, capture control 229.15 MHz, capture writer 226.40 MHz, observation front end 201.41 MHz (clk_obs, target 82 MHz), SDRAM scheduler with its request slice 191.86 MHz, readback 184.26 MHz, power monitor 193.35 MHz, PA protection 295.86 MHz, protection registers 260.82 MHz (clk_bus); 27 of 30 clocks meet, and the transmit datapath (158.58 MHz; 198.22 and 146.95 MHz on seeds 2 and 3) and the table ports (156.10 and 158.25 MHz) miss (known issue 10) | `make ooc-all`, `runs/ooc/release.rst` |
-| Complete tile placed and routed | every clock, the hold check and every crossing and marker check met on all four seeds: clk_core 133.12 to 145.73 MHz (122.88), clk_bus 134.97 to 148.65 MHz (125), clk_link 166.28 to 178.44 MHz, clk_dacb 134.10 to 142.41 MHz, clk_obs 211.82 to 225.48 MHz (61.44); routes of 864 to 951 s; seed 1 packs into a 1,614,749-byte bitstream | `make release`, `runs/full/run17.rst` |
-| Hold against assumed figures | no endpoint below zero on any seed (108,371 endpoints each); smallest same-clock margin 0.027 ns, so every seed tolerates 0.327 ns of skew against the assumed 0.30 ns | `make release` (`scripts/hold_check.py`), `runs/full/run17.rst` |
-| Crossings | every register reached from another clock held by the name of its row and within its bound on every seed; largest arrivals 6.35 ns (register writes, bound 8.0 ns) and 5.40 ns (power results, 8.0 ns) | `make release` (`scripts/pnr_summary.py`) |
+| Complete tile placed and routed | every clock and every crossing and marker check met on all four seeds, hold not (known issue 1): clk_core 125.34 to 137.70 MHz (122.88), clk_bus 125.98 to 142.23 MHz (125), clk_link 162.05 to 166.61 MHz, clk_dacb 137.82 to 143.20 MHz, clk_obs 215.19 to 227.48 MHz (61.44); router1 761 to 1,661 s; seed 1 packs into a 1,616,361-byte bitstream | `make release`, `runs/full/run18.rst` |
+| Crossings | every register reached from another clock held by the name of its row and within its bound on every seed; largest arrivals 6.39 ns (register writes, bound 8.0 ns) and 5.50 ns (power results, 8.0 ns) | `make release` (`scripts/pnr_summary.py`) |
 | Sample marker window | every sampler at least 0.76 ns of setup and 0.73 ns of hold on every seed (required 0.30 ns), marker route 0.36 to 0.68 ns | `make release`, specification Section 5.1 |
 | Interface timing budgets | every external interface budgeted with setup and hold at the pads, smallest margins 0.244 ns (DAC B frame lane hold) and 0.30 ns (baseband link), assumed figures marked | specification Sections 13.1, 13.8 and 17 |
-| Packing of the complete tile | the whole design maps onto the LFE5U-85F with the pin file: 48,138 of 83,640 logic cells, 50,751 flip-flops, 177 of 208 EBR, 136 of 156 multipliers, 146 I/O sites, 3 of 4 PLLs | `make release`, `make pack-check` |
+| Packing of the complete tile | the whole design maps onto the LFE5U-85F with the pin file: 48,144 of 83,640 logic cells, 50,753 flip-flops, 177 of 208 EBR, 136 of 156 multipliers, 146 I/O sites, 3 of 4 PLLs | `make release`, `make pack-check` |
 | Planted faults | 66 of 66 live and missed rows ended as listed: 61 caught (the LPF, the model, every unit of the transmit path, control, capture, SDRAM and protection, the handshake, the reference monitor and the divider sequence), 5 missed and listed (known issue 13); CI's 14 rows caught | `make mutants-all`, `make mutants`, `runs/mutants/record.rst` |
 | CI time | 7 min 6 s for `.ci/run` on a clean clone of a1fa347 (the release commit with `arrival_uncertain`'s sixteen relocks and the release records) with an empty HOME, and 10 min 54 s on 310abef while release targets shared the machine; 83 top-level cases, 16 unit testbenches, 14 planted faults, training check, synthesis and pack check | `.ci/run` |
 
 ### Known issues
 
-1. **Hold and the marker window rest on assumed clock figures.**
+1. **Hold is not met at the specification's figures.**
    `scripts/hold_check.py`, run by `flow/pnr.sh` and by the seed summary,
-   judges every same-clock register input of a routed seed on nextpnr's
-   minimum delays of speed grade 8, with the hold time of each input pin
-   from the same data and an assumed 0.30 ns of skew on one clock
-   (specification Sections 3.3 and 14). Every seed of the release run
-   passes (`runs/full/run17.rst`), with a smallest same-clock margin of
-   0.027 ns, so each seed tolerates 0.327 ns of skew. A first version that
-   halved the arrivals for a fast corner and took the largest hold time of
-   each cell class failed every seed of run 14
-   (`runs/hold/record.rst`, Section 6). The sample marker is held to a
-   window of setup and hold that adds an assumed 1.0 to 2.0 ns of clock
-   insertion, which nextpnr does not count (Section 5.1). Neither the skew
-   nor the insertion was checked against the data sheet, because its
-   tables were not in the copies at hand, and the PLL phase, jitter and
-   offset rows of Section 14 were typed without it. Crossings between
-   clocks rest on their synchronizers, and the pad side on the interface
-   budgets of Section 17.
-2. **Seed margins.** The four seeds of the release run (run 17) meet every
-   check with 10.2 to 22.9 MHz of clk_core slack and 10.0 to 23.7 MHz of
-   clk_bus slack. The release candidate d6c77b3 (`runs/full/run16.rst`) met
-   the seed rule on seed 4 only: seeds 1 and 2 missed clk_core on the
-   combiner's select path and seed 3 the DAC B marker sampler's setup
-   margin, which DR-49 fixed. Only seeds 1 to 4 were run on the release
-   commit.
+   judges every same-clock register input of a routed seed at a fast corner
+   of half of nextpnr's minimum delays of speed grade 8, with the hold time
+   of each input pin from the same data and 0.45 ns of skew on one clock,
+   the figures fixed before the first run (specification Sections 3.3 and
+   14). Every seed of the release run fails: 24,682 to 25,286 of 108,358
+   inputs are below zero, and the smallest margins are -0.388 ns (seed 1,
+   the best), -0.392, -0.421 and -0.419 ns, on table write enables
+   (`runs/full/run18.rst`). Any other input reached from a register
+   through a short route is at -0.363 ns, because a flip-flop to
+   flip-flop connection arrives in 0.639 ns and needs 1.364 ns at these
+   figures. nextpnr's own hold analysis passes every seed. No fix was
+   made. The data sheet's skew and fast-corner figures were not found, and
+   delay in the flow would take at least 25,000 LUTs, which nextpnr has no
+   step to keep against its router (`runs/hold/record.rst`, Section 6.4).
+   The sample marker is held to a window of setup and hold that adds an
+   assumed 1.0 to 2.0 ns of clock insertion, which nextpnr does not count
+   (Section 5.1). None of the skew, derate or insertion was checked against
+   the data sheet, because its tables were not in the copies at hand, and
+   the PLL phase, jitter and offset rows of Section 14 were typed without
+   it. Crossings between clocks rest on their synchronizers, and the pad
+   side on the interface budgets of Section 17.
+2. **Seed margins.** The four seeds of the release run (run 18) meet every
+   clock with 2.46 to 14.82 MHz of clk_core slack and 0.98 to 17.23 MHz of
+   clk_bus slack. Seed 2 has the least, on the path from the core port's
+   stored release point into the elastic buffer's slot enable, 6.86 ns of
+   route across the die. Only seeds 1 to 4 were run on the release commit.
 3. **Some arrival and clock faults are caught only in part.** The elastic
    buffer flags a release that leaves the input slot of its first clean
    release (specification Section 5.2), but that slot is taken again after
@@ -236,24 +243,25 @@ another run.
    flop of every synchronizer and Gray-pointer crossing except the shadow
    correction registers, the table RAM ports, the asynchronous clears and
    the transmit marker samplers, whose window is budgeted instead.
-   `make tb-sync` (2.0 ns window, seed 1) on the release commit passes 75
-   of 83 cases: seven capture cases fail on DR-48 (known issue 17) and
-   `arrival_uncertain` on its draws (`runs/sync/record.rst`). At a window of
-   one core period, 12 arrival and capture cases failed on the branch that
-   added the model, and those failures were not analysed.
-   `arrival_uncertain` also failed in the normal run of the release commit,
-   because all eight of its relocks took one arrival (0/0/8/0) where it
-   requires both. It makes sixteen relocks since the release and takes both
-   on the same RTL (0/2/14/0), but with an arrival one cycle late in about
-   one relock in eight, sixteen relocks still miss it about one time in
-   eight. The `reset_access_*` cases force the reset request at the
+   `make tb-sync` (2.0 ns window, seed 1) on the release commit passes 78
+   of 85 cases: seven capture cases fail on DR-48 (known issue 17)
+   (`runs/sync/record.rst`). At a window of one core period, 12 arrival and
+   capture cases failed on the branch that added the model, and those
+   failures were not analysed. `arrival_uncertain` passes at the release
+   (arrivals 0/3/13/0 in 16 relocks), but with an arrival one cycle late in
+   about one relock in eight, its sixteen relocks can all take one arrival
+   about one time in eight, and the case then fails. The supervisor's flag
+   of a running link divider sequence has no case that stops the forwarded
+   clock during a LINK_RESET. `latency_pins` measures 17 link phases a
+   quarter cycle apart, and the edges of the latency span were found by
+   runs between them (`runs/latency/pin_latency.rst`). The `reset_access_*` cases force the reset request at the
    register bus output for one bus cycle, because over QSPI a CONTROL write
    cannot be followed that closely by another access, and the core and
    observation logic see the access only through the bus side. The
    training loop trains on 2,041 samples for 3 iterations against 15,296
    and 5 in the accuracy run, and its observation has no noise beyond
    12-bit quantization and one ADC phase. The netlist smoke test runs seven
-   cases of the 83.
+   cases of the 85.
 8. **Coverage limits.** Line coverage and Verilator's branch arms are
    measured (97.6 % and 97.5 %), not expression or toggle coverage, and
    the unit testbenches are not counted.
@@ -278,7 +286,8 @@ another run.
     reset pins of every multiplier unconnected (`flow/dsp_ties.py`) let
     seven of eight seeds of run 14 finish, but seed 5 stalled with 72 arcs
     left, and the last batches of the others still take minutes.
-    The four seeds of the release run finished in 864 to 951 s.
+    In the release run seeds 1 to 3 finished router1 in 761 to 906 s, and
+    seed 4 spent 536 s on its last 50 arcs and finished in 1,661 s.
 12. **Planted-fault table order.** Rows M005 to M007 were drawn and run
     before they were committed, not after. Every later row was committed
     before its first run.
