@@ -139,6 +139,10 @@ module crescent_dpd_top #(
   // so the value is passed on from a stand-in of the same path.
   netlist_clocks_probe u_clocks ();
 
+  // The link sequence check of the RTL run finds no request here
+  netlist_reset_control_probe u_reset_control ();
+  logic link_stop = 1'b0;
+
   // The core clock stop forces the PLL output of the RTL, which only the
   // RTL run does, so the stand-ins only follow the netlist here.
   assign u_clocks.core_pll_locked = netlist.\u_clocks.core_pll_locked ;
@@ -248,6 +252,10 @@ module netlist_clocks_probe;
   netlist_divider_probe core_divider ();
   netlist_divider_probe link_divider ();
   netlist_divider_probe dacb_divider ();
+endmodule
+
+module netlist_reset_control_probe;
+  logic link_reset_source = 1'b0;
 endmodule
 
 module netlist_pll_probe;

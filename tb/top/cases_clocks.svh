@@ -143,6 +143,29 @@ task automatic case_divider_core(input int phase);
   expect_transmitting();
 endtask
 
+// The link sequence raises STOP on the third core edge after its request
+// (specification Section 4.4), or the fourth where the synchronizer model
+// resolves the request late. Requests in the board reset or during a
+// sequence are not timed.
+int link_stop_errors = 0, link_stop_checked = 0;
+
+always @(posedge dut.u_reset_control.link_reset_source)
+  if (rst_n && !dut.link_stop) begin
+    int edges;
+    edges = 0;
+    while (!dut.link_stop && edges < 8) begin
+      @(posedge `CLK_CORE);
+      #0.1;
+      edges++;
+    end
+    link_stop_checked++;
+    if (edges != 3 && !(edges == 4 && sync_model_pkg::window_ns > 0.0)) begin
+      link_stop_errors++;
+      if (link_stop_errors <= 4)
+        fail($sformatf("link STOP rose on core edge %0d after the link reset request, expected 3", edges));
+    end
+  end
+
 task automatic case_divider_link(input int phase);
   int resets;
   dut.u_clocks.link_divider.start_phase = phase;
@@ -158,7 +181,8 @@ task automatic case_divider_link(input int phase);
   join_none
   stop_link_at(400, 30, 0.0, "clock_stop");
   finish_rows();
-  figure($sformatf("link_divider_resets=%0d", link_divider_resets - resets));
+  figure($sformatf("link_divider_resets=%0d link_requests_timed=%0d", link_divider_resets - resets,
+                   link_stop_checked));
   expect_transmitting();
 endtask
 
