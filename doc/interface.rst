@@ -131,7 +131,8 @@ Address    Name            Type   Fields
 24'h0008   FRAME_LENGTH    RW     15:0 samples per frame, 16 to 65,535 (values below 16 must not be
                                   written)
 24'h0009   CRC_ERRORS      RO     15:0 count of CRC errors, saturating, cleared by LINK_RESET
-24'h000A   LATENCY         RO     15:0 baseband pin to DAC pin latency, core cycles (constant)
+24'h000A   LATENCY         RO     15:0 baseband pin to DAC pin latency, core cycles (constant, the middle
+                                  of the span over link phases, Section 5.3 of the specification)
 24'h000B   PA_ENABLE       RW     7:0 PA enable per antenna
 24'h000C   PA_ALARM        RO     7:0 one while pa_alarm_n[k] is low
 24'h0010   LANE_DELAY[k]   RW     6:0 input delay taps of data lane k (k = 0 to 7), 24'h0018 frame lane

@@ -198,6 +198,10 @@ The long run's summary line reads as follows.
    refreshes=2003 refresh_gap_max_ns=12600.0 violations=0 lost=0 bad_records=0 e=7924
    readback_words=80 readback_records=28 dac_samples=738098/738098 mismatches=0 gaps=0 simulated_us=25213.2
 
+The same target ran on a clean checkout of the release commit ac02243
+(release 1.0.1) with ``LONG_US=25000``. It passed with every figure of the
+long run above and took 2,670 s of case time (9.44 us/s).
+
 The refreshes and the longest gap of the SDRAM model's own line cover the
 whole run, bring-up included. The memory of the simulation stayed at 86 MB,
 because the logs of the unchecked window are dropped at each repeat. With

@@ -233,3 +233,14 @@ Seeds 2 and 3 of the datapath, run alone afterwards with
 146.95 MHz (FAIL) on clk and 154.06 and 154.77 MHz on the table ports, so
 the datapath alone meets 164 MHz on one seed of three at the release. The complete tile meets clk_core by 10.2 MHz or more on every seed of
 the release run (full run 17).
+
+Release commit ac02243
+======================
+
+Release 1.0.1 changes the link framer's toggles and the link supervisor
+among the units of this record. ``make ooc-all`` (three jobs, seed 1) ran
+on a clean checkout of ac02243 in 842 s while other release targets shared
+the machine. Every unit but the link gave the figures of b82b0b7 to the
+last digit. The link alone gave 175.47 MHz on clk_core and 191.20 MHz on
+clk_link (182.68 and 193.54 MHz before), both above 164 MHz. Seeds 2 and 3
+of the unchanged datapath were not run again.

@@ -150,11 +150,11 @@ names another commit.
 | First access after each reset | a register write and a read placed in the first cycle after the core, link, observation, SDRAM controller and bus resets, in mid-traffic, each served as `doc/interface.rst` gives | cases `reset_access_*` |
 | Capture | a capture of every antenna with the reference bit-exact against the DAC samples and the observation against the ADC stimulus; the pairing offset the same in every capture of the normal run, after observation, core, bus and SDRAM resets and with clk_obs half a core cycle later; pre-trigger counts 0 and 8,128 with a refresh pending at the trigger; every trigger source; an overflow flagged in FAULTS bit 12 | cases `capture_*` |
 | Full-length capture | 3,355,440 records (109.2 ms) stored and checked at unit level, none lost, 8,388,608 words, 98.46 % write efficiency (specification 70 %), refresh gaps 12.448 to 12.600 us, no SDRAM model violation; commit b82b0b7, the capture units are unchanged since | `make capture-full`, `runs/capture/full_length.rst` |
-| Long capture at the top level | 25 ms of simulated time with all eight lanes at 491.52 Mb/s and a capture of antenna 5: 768,000 records stored and checked at 307.201 MB/s at the SDRAM pins (specification 307.2 MB/s), 98.47 % write efficiency, no SDRAM model violation, no lost or wrong record, 28 records read back over QSPI, 738,098 DAC samples bit-exact; 2,994 s at 8.42 us per second; the unit-level full-length capture stands for the rest of the 110 ms | `make long-run LONG_US=25000`, `runs/capture/long_run.rst` |
+| Long capture at the top level | 25 ms of simulated time with all eight lanes at 491.52 Mb/s and a capture of antenna 5: 768,000 records stored and checked at 307.201 MB/s at the SDRAM pins (specification 307.2 MB/s), 98.47 % write efficiency, no SDRAM model violation, no lost or wrong record, 28 records read back over QSPI, 738,098 DAC samples bit-exact; 2,670 s at 9.44 us per second; the unit-level full-length capture stands for the rest of the 110 ms | `make long-run LONG_US=25000`, `runs/capture/long_run.rst` |
 | Four-state run (Icarus, netlist of the complete tile) | no driven control or data output is X or Z in 12,800 samples from the DAC reset release (2.71 us) to 15.51 us, SDRAM pins at their reset levels; the check reports an X planted on a PA alarm input | `make xcheck`, `runs/netlist/record.rst` |
 | Netlist smoke test (complete tile) | 7 top-level cases on the synthesized netlist, every DAC sample of all eight antennas bit-exact, 115.54 core cycles from each row's frame word to its first sample at the pins as on the RTL | `make netlist-smoke`, `runs/netlist/record.rst` |
 | Line coverage of the RTL | 97.56 % of the RTL lines (3,236 of 3,317), 85 cases instrumented (target 90 %); 1,492 of 1,530 branch arms (97.5 %, no target) | `make coverage`, `runs/coverage/record.rst` |
-| Units alone at a third above their clock | every unit from the release commit, seed 1, against 164 MHz (clk_core, clk_link, clk_dacb) or 167 MHz (clk_bus): predistorter 206.48 MHz, half-band 219.49 MHz, combiner 266.81 MHz, link 193.54 MHz (clk_link) and 182.68 MHz (clk_core), DAC transmitters 277.09 MHz (clk_core) and 226.19 MHz (clk_dacb), mute control 302.30 MHz, core port 245.16 MHz, register bus 232.23 MHz, correction file 187.93 MHz, table loader 280.35 MHz; capture core 185.53 MHz (clk_core), capture buffer 270.49 and 251.76 MHz, capture control 229.15 MHz, capture writer 226.40 MHz, observation front end 201.41 MHz (clk_obs, target 82 MHz), SDRAM scheduler with its request slice 191.86 MHz, readback 184.26 MHz, power monitor 193.35 MHz, PA protection 295.86 MHz, protection registers 260.82 MHz (clk_bus); 27 of 30 clocks meet, and the transmit datapath (158.58 MHz; 198.22 and 146.95 MHz on seeds 2 and 3) and the table ports (156.10 and 158.25 MHz) miss (known issue 10) | `make ooc-all`, `runs/ooc/release.rst` |
+| Units alone at a third above their clock | every unit from the release commit, seed 1, against 164 MHz (clk_core, clk_link, clk_dacb) or 167 MHz (clk_bus): predistorter 206.48 MHz, half-band 219.49 MHz, combiner 266.81 MHz, link 191.20 MHz (clk_link) and 175.47 MHz (clk_core), DAC transmitters 277.09 MHz (clk_core) and 226.19 MHz (clk_dacb), mute control 302.30 MHz, core port 245.16 MHz, register bus 232.23 MHz, correction file 187.93 MHz, table loader 280.35 MHz; capture core 185.53 MHz (clk_core), capture buffer 270.49 and 251.76 MHz, capture control 229.15 MHz, capture writer 226.40 MHz, observation front end 201.41 MHz (clk_obs, target 82 MHz), SDRAM scheduler with its request slice 191.86 MHz, readback 184.26 MHz, power monitor 193.35 MHz, PA protection 295.86 MHz, protection registers 260.82 MHz (clk_bus); 27 of 30 clocks meet, and the transmit datapath (158.58 MHz; 198.22 and 146.95 MHz on seeds 2 and 3 of the unchanged datapath at b82b0b7) and the table ports (156.10 and 158.25 MHz) miss (known issue 10) | `make ooc-all`, `runs/ooc/release.rst` |
 | Complete tile placed and routed | every clock and every crossing and marker check met on all four seeds, hold not (known issue 1): clk_core 125.34 to 137.70 MHz (122.88), clk_bus 125.98 to 142.23 MHz (125), clk_link 162.05 to 166.61 MHz, clk_dacb 137.82 to 143.20 MHz, clk_obs 215.19 to 227.48 MHz (61.44); router1 761 to 1,661 s; seed 1 packs into a 1,616,361-byte bitstream | `make release`, `runs/full/run18.rst` |
 | Crossings | every register reached from another clock held by the name of its row and within its bound on every seed; largest arrivals 6.39 ns (register writes, bound 8.0 ns) and 5.50 ns (power results, 8.0 ns) | `make release` (`scripts/pnr_summary.py`) |
 | Sample marker window | every sampler at least 0.76 ns of setup and 0.73 ns of hold on every seed (required 0.30 ns), marker route 0.36 to 0.68 ns | `make release`, specification Section 5.1 |
@@ -273,13 +273,13 @@ names another commit.
     where the candidate d6c77b3 gave 175.22 to 181.00 MHz on three seeds. Its
     worst path lies inside antenna 5's predistorter (envelope step to the
     overflow mask, 2.87 ns of one route), not in the combiner that changed.
-    Seeds 2 and 3 give 198.22 and 146.95 MHz, so the datapath alone meets
+    Seeds 2 and 3 (b82b0b7, same datapath) give 198.22 and 146.95 MHz, so the datapath alone meets
     its target on one seed of three. The table ports, on clk_bus at 125 MHz
     in the tile,
     reach 156.10 MHz in the datapath and 158.25 MHz in the predistorter
     alone against the 167 MHz that a third above clk_bus would be. The
-    complete tile meets both clocks on every seed with 10 MHz or more to
-    spare (run 17).
+    complete tile meets both clocks on every seed, with 2.46 MHz of
+    clk_core and 0.98 MHz of clk_bus left on its worst seed (run 18).
 11. **router1 stall not fixed.** Runs 3 to 7 lost one seed in four to a
     router1 stall, which fills with the constant pins of the multipliers
     (`runs/full/router_stall.rst`). Leaving the unused clock, enable and
