@@ -260,6 +260,18 @@ rows were caught, eight of them by top-level cases of the reset control
 and the divider sequence, and M018, M044, M052, M058 and M063 were still
 missed, as Section 3 and the README give.
 
+On a clean checkout of the release commit ac02243 the same target ended
+with ``65 of 66 rows as listed, 1 failed`` in 1,441 s. M080 drops the
+inversion of the link divider sequence's start edge, so the sequence waits
+in its first step until the request ends. The divider cases had caught it
+through the link supervisor, which took the longer link reset for a stopped
+clock. With the supervisor's quiet count held through the sequence, only
+the later relock remained, and no case timed it. The testbench now checks
+that STOP rises on the third core edge after every link reset request
+(specification Section 4.4). On a clean checkout of 42f1f3a, which adds
+that check, the target ended with ``66 of 66 rows as listed, 0 failed`` in
+1,465 s, and M080 is caught by the divider cases.
+
 7. Not Checked
 ==============
 

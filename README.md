@@ -80,8 +80,9 @@ table below comes from a clean checkout of that commit with an empty
 `build/`, made with the target named in each row on the 15-core build
 machine, where the release targets ran side by side, unless the row names
 another commit. Later commits add the run records, this README and the
-design review entries of the release, and change no RTL, constraint or
-flow file.
+design review entries of the release and, from 42f1f3a on, a testbench
+check that the link divider sequence starts on time, and change no RTL,
+constraint or flow file.
 
 At the release every clock is met on all four seeds with every crossing
 and marker check included, and the bitstream packs. Hold is not met at the
@@ -152,7 +153,7 @@ names another commit.
 | Full-length capture | 3,355,440 records (109.2 ms) stored and checked at unit level, none lost, 8,388,608 words, 98.46 % write efficiency (specification 70 %), refresh gaps 12.448 to 12.600 us, no SDRAM model violation; commit b82b0b7, the capture units are unchanged since | `make capture-full`, `runs/capture/full_length.rst` |
 | Long capture at the top level | 25 ms of simulated time with all eight lanes at 491.52 Mb/s and a capture of antenna 5: 768,000 records stored and checked at 307.201 MB/s at the SDRAM pins (specification 307.2 MB/s), 98.47 % write efficiency, no SDRAM model violation, no lost or wrong record, 28 records read back over QSPI, 738,098 DAC samples bit-exact; 2,670 s at 9.44 us per second; the unit-level full-length capture stands for the rest of the 110 ms | `make long-run LONG_US=25000`, `runs/capture/long_run.rst` |
 | Four-state run (Icarus, netlist of the complete tile) | no driven control or data output is X or Z in 12,800 samples from the DAC reset release (2.71 us) to 15.51 us, SDRAM pins at their reset levels; the check reports an X planted on a PA alarm input | `make xcheck`, `runs/netlist/record.rst` |
-| Netlist smoke test (complete tile) | 7 top-level cases on the synthesized netlist, every DAC sample of all eight antennas bit-exact, 115.54 core cycles from each row's frame word to its first sample at the pins as on the RTL | `make netlist-smoke`, `runs/netlist/record.rst` |
+| Netlist smoke test (complete tile) | 7 top-level cases on the synthesized netlist (also on 42f1f3a, whose netlist shell has the new stand-ins), every DAC sample of all eight antennas bit-exact, 115.54 core cycles from each row's frame word to its first sample at the pins as on the RTL | `make netlist-smoke`, `runs/netlist/record.rst` |
 | Line coverage of the RTL | 97.56 % of the RTL lines (3,236 of 3,317), 85 cases instrumented (target 90 %); 1,492 of 1,530 branch arms (97.5 %, no target) | `make coverage`, `runs/coverage/record.rst` |
 | Units alone at a third above their clock | every unit from the release commit, seed 1, against 164 MHz (clk_core, clk_link, clk_dacb) or 167 MHz (clk_bus): predistorter 206.48 MHz, half-band 219.49 MHz, combiner 266.81 MHz, link 191.20 MHz (clk_link) and 175.47 MHz (clk_core), DAC transmitters 277.09 MHz (clk_core) and 226.19 MHz (clk_dacb), mute control 302.30 MHz, core port 245.16 MHz, register bus 232.23 MHz, correction file 187.93 MHz, table loader 280.35 MHz; capture core 185.53 MHz (clk_core), capture buffer 270.49 and 251.76 MHz, capture control 229.15 MHz, capture writer 226.40 MHz, observation front end 201.41 MHz (clk_obs, target 82 MHz), SDRAM scheduler with its request slice 191.86 MHz, readback 184.26 MHz, power monitor 193.35 MHz, PA protection 295.86 MHz, protection registers 260.82 MHz (clk_bus); 27 of 30 clocks meet, and the transmit datapath (158.58 MHz; 198.22 and 146.95 MHz on seeds 2 and 3 of the unchanged datapath at b82b0b7) and the table ports (156.10 and 158.25 MHz) miss (known issue 10) | `make ooc-all`, `runs/ooc/release.rst` |
 | Complete tile placed and routed | every clock and every crossing and marker check met on all four seeds, hold not (known issue 1): clk_core 125.34 to 137.70 MHz (122.88), clk_bus 125.98 to 142.23 MHz (125), clk_link 162.05 to 166.61 MHz, clk_dacb 137.82 to 143.20 MHz, clk_obs 215.19 to 227.48 MHz (61.44); router1 761 to 1,661 s; seed 1 packs into a 1,616,361-byte bitstream | `make release`, `runs/full/run18.rst` |
@@ -160,7 +161,7 @@ names another commit.
 | Sample marker window | every sampler at least 0.76 ns of setup and 0.73 ns of hold on every seed (required 0.30 ns), marker route 0.36 to 0.68 ns | `make release`, specification Section 5.1 |
 | Interface timing budgets | every external interface budgeted with setup and hold at the pads, smallest margins 0.244 ns (DAC B frame lane hold) and 0.30 ns (baseband link), assumed figures marked | specification Sections 13.1, 13.8 and 17 |
 | Packing of the complete tile | the whole design maps onto the LFE5U-85F with the pin file: 48,144 of 83,640 logic cells, 50,753 flip-flops, 177 of 208 EBR, 136 of 156 multipliers, 146 I/O sites, 3 of 4 PLLs | `make release`, `make pack-check` |
-| Planted faults | 66 of 66 live and missed rows ended as listed: 61 caught (the LPF, the model, every unit of the transmit path, control, capture, SDRAM and protection, the handshake, the reference monitor and the divider sequence), 5 missed and listed (known issue 13); CI's 14 rows caught | `make mutants-all`, `make mutants`, `runs/mutants/record.rst` |
+| Planted faults | 66 of 66 live and missed rows ended as listed on 42f1f3a, which adds a check of the link divider sequence's start to the testbench (M080 was not caught at ac02243): 61 caught (the LPF, the model, every unit of the transmit path, control, capture, SDRAM and protection, the handshake, the reference monitor and the divider sequence), 5 missed and listed (known issue 13); CI's 14 rows caught | `make mutants-all`, `make mutants`, `runs/mutants/record.rst` |
 | CI time | 7 min 6 s for `.ci/run` on a clean clone of a1fa347 (the release commit with `arrival_uncertain`'s sixteen relocks and the release records) with an empty HOME, and 10 min 54 s on 310abef while release targets shared the machine; 83 top-level cases, 16 unit testbenches, 14 planted faults, training check, synthesis and pack check | `.ci/run` |
 
 ### Known issues
@@ -300,8 +301,11 @@ names another commit.
     writes), M058 (the capture writer's pointer taken one core cycle late,
     which changes nothing unless it lies exactly 8,192 records behind) and
     M063 (a settings copy timed out one bus cycle early, still inside the
-    specification's bound). `make mutants-all` on the release commit ran
-    all 66 live and missed rows, and each ended as listed.
+    specification's bound). `make mutants-all` on 42f1f3a ran all 66 live
+    and missed rows, and each ended as listed. On the release commit
+    ac02243 M080 (the link divider sequence started at the end of its
+    request) was not caught, because no case timed the sequence
+    (`runs/mutants/record.rst`).
 14. **Power results need the count bracket.** POWER_MEAN and POWER_PEAK are
     read straight from the result registers in clk_core, so a read taken
     while a window loads can return a mixed value. The host must read
