@@ -162,7 +162,7 @@ names another commit.
 | Interface timing budgets | every external interface budgeted with setup and hold at the pads, smallest margins 0.244 ns (DAC B frame lane hold) and 0.30 ns (baseband link), assumed figures marked | specification Sections 13.1, 13.8 and 17 |
 | Packing of the complete tile | the whole design maps onto the LFE5U-85F with the pin file: 48,144 of 83,640 logic cells, 50,753 flip-flops, 177 of 208 EBR, 136 of 156 multipliers, 146 I/O sites, 3 of 4 PLLs | `make release`, `make pack-check` |
 | Planted faults | 66 of 66 live and missed rows ended as listed on 42f1f3a, which adds a check of the link divider sequence's start to the testbench (M080 was not caught at ac02243): 61 caught (the LPF, the model, every unit of the transmit path, control, capture, SDRAM and protection, the handshake, the reference monitor and the divider sequence), 5 missed and listed (known issue 13); CI's 14 rows caught | `make mutants-all`, `make mutants`, `runs/mutants/record.rst` |
-| CI time | 7 min 6 s for `.ci/run` on a clean clone of a1fa347 (the release commit with `arrival_uncertain`'s sixteen relocks and the release records) with an empty HOME, and 10 min 54 s on 310abef while release targets shared the machine; 83 top-level cases, 16 unit testbenches, 14 planted faults, training check, synthesis and pack check | `.ci/run` |
+| CI time | 9 min 4 s for `.ci/run` on a clean clone of dfea7b0 with an empty HOME on the idle build machine, and 9 min 45 s on 4bc59ba while release targets shared it; 85 top-level cases, 16 unit testbenches, 14 planted faults, training check, synthesis and pack check | `.ci/run` |
 
 ### Known issues
 
